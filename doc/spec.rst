@@ -318,7 +318,10 @@ index from a counter. On the first accepted beat of a codeword whose index is
 0, the input coder copies ``DS_NEXT`` into ``DS_CURRENT`` and raises
 ``SET_START``. After a codeword's first beat the index advances; when it has
 reached ``SET_LENGTH`` - 1 (or passed it, after ``SET_LENGTH`` was lowered)
-the next codeword starts a new set at index 0. ``SET_LENGTH`` = 0 means 4,096.
+the next codeword starts a new set at index 0. The index that the next
+codeword gets (``CW_INDEX``) is decided at the first beat of the codeword
+before it, with ``SET_LENGTH`` as it is then, so a lower ``SET_LENGTH`` takes
+effect one codeword later. ``SET_LENGTH`` = 0 means 4,096.
 Software writes the next set's number at any time after the ``SET_START`` of
 the current set, so the window is a whole set rather than one codeword. A core
 reset sets the index to 0, so the next codeword starts a new set.
@@ -656,7 +659,8 @@ case            scenario (``K`` = 8)
 ==============  ============================================================
 ``random16``    generator from H as specified; 16 codewords (2 frames) of
                 user data from seed 1; ``DS_NEXT`` = 0x00A5C3 before the
-                first beat; ``SET_LENGTH`` = 0
+                first beat; ``SET_LENGTH`` = 16, so that the set closes with
+                the case and a following case starts at index 0
 ``length``      the same generator; 8 codewords from seed 2 in which
                 codeword 1 ends with ``tlast`` on beat 50, codeword 3 has
                 ``tlast`` missing on beat 108 and 7 extra beats, the last with

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work,
+by working concrete cases through it, and again later from the plan alone.
+Each row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. A row whose cover is still
+open says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - At K = 8 codeword 7 of frame A ends its information bits at cycle
+       7,167 and its parity goes into macro 7 of frame A over cycles 7,170 to
+       7,201, while codeword 8 starts into frame B. A read side that took
+       frame A at the swap would read macro 7 while the parity writer drives
+       it; waiting for the parity costs 35 cycles per frame (900.3 cycles per
+       codeword).
+     - serious
+     - Each frame has its own state. The information writer, the parity
+       writer and the read side keep separate pointers, a frame is complete
+       when codeword 7's last parity word is written, and only complete
+       frames are read.
+     - Run ``workload`` (codeword 7 of every frame compared, with
+       ``m_axis_tready`` high, and ``FIGURE cycles_per_codeword``); RTL
+       assertions in ``wenc_interleaver`` on macro selection.
+   * - R2
+     - ``ctrl_phase`` high before edge E at which ``rst_n`` is first low: the
+       divider does not rise and a master on the core clock loses its write.
+       At release the divider rises without ``ctrl_phase``, and a held write
+       is taken twice, shifting the generator row by a word.
+     - serious
+     - The divider stops and restarts from a registered copy of ``rst_n``, and
+       ``ctrl_phase`` is registered from the divider's next state, so it is
+       high before every real ``clk_ctrl`` rising edge and no other.
+     - Run ``core_reset`` (reset on both core phases with a write and a read
+       pending); RTL assertion in ``wenc_clocking``.
+   * - R3
+     - At power-on both resets are low; ``rst_n`` holds ``clk_ctrl`` low, so a
+       control reset released together with it never sees an edge, and
+       ``ENABLE``, ``irq``, ``bvalid`` and ``rvalid`` start unknown.
+     - serious
+     - ``rst_n`` is released first and ``s_axil_aresetn`` stays low for at
+       least two ``clk_ctrl`` rising edges after it.
+     - Run ``power_on`` (both resets low at the start, order asserted by the
+       testbench); the four-state Icarus run.
+   * - R4
+     - The column-0 rows are read ahead during a codeword's last steps. After
+       a generator reload with the encoder disabled, or a core reset
+       mid-codeword with ``ENABLE`` kept, the first codeword would use the old
+       rows.
+     - serious
+     - The flag ``gen_current`` is cleared by a core reset, every generator
+       write and a rising ``ENABLE``; while it is clear the engine primes
+       addresses 0 and 1 before its first step (three cycles).
+     - Run ``generator`` (``regen`` after ``random16``) and run
+       ``core_reset`` (reset mid-codeword, output compared with a fresh run).
+   * - R5
+     - Frame macros on the write side's gate get no read clock at a tape
+       turnaround; generator macros on the engine's gate get no clock while
+       software loads them. Macros on another branch than their flops add 3
+       to 9 hold buffers per input over 704 inputs.
+     - serious
+     - Each frame has its own gate, open while it is written or read; the
+       engine's gate also opens for a pending generator access; these
+       branches are balanced against the flops that drive the macros.
+     - Run ``generator`` (load and read back with the engine idle); run
+       ``idle`` (a full frame drains after the stream pauses); the clock
+       report gives the hold-buffer share (open until the clock tree is
+       built).
+   * - R6
+     - Flops sit behind 0, 1 or 2 gate stages. An ICG at SS takes 42 to 71
+       ps, so two stages put a flop 84 to 142 ps deeper than one, against 80
+       ps of skew.
+     - serious
+     - Only the trunk above the root gates is built by hand; the tree builder
+       balances below; shallow branches are padded with
+       ``insert_buffer -load_pins`` to one target per domain (300 ps core, 360
+       ps control).
+     - The clock report from the routed database (open until the clock tree
+       is built).
+   * - R7
+     - 40 + 6,912 bits is 217.25 words of 32 bits, so the header cannot pass
+       through the rate-32/33 coder.
+     - minor
+     - The 40-bit header sits ahead of the 216 coded words and bypasses the
+       coder.
+     - The model's bit count (7,168) and every output comparison.
+   * - R8
+     - A generated clock on the divider flop's own output stops the tree
+       builder.
+     - minor
+     - ``clk_ctrl`` is created on the output of the test bypass mux, in mode
+       ``func`` only.
+     - The clock tree stage building both domains (open until then).
+   * - R9
+     - With LVT clock cells and two gate stages, the insertion from the south
+       middle to sinks 250 um away is about 345 ps, against 350 ps.
+     - minor
+     - Clock buffers and the root gates may use SLVT and are sized ICGx4.
+     - The clock report (open until the clock tree is built).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - Three codewords are written and the stream pauses until the input
+       coder and write-side gates close. ``rst_n`` is then low for ten
+       cycles, but no edge reaches the gated units, so the next codeword gets
+       index 3 and goes into macro 3.
+     - serious
+     - Every root gate is opened by the registered copy of ``rst_n`` while the
+       core is in reset, and ``rst_n`` must be low for at least four ``clk``
+       cycles.
+     - Run ``core_reset`` (reset during a pause with closed gates; the next
+       codeword has index 0 and goes into slot 0 of frame A).
+   * - S2
+     - After power-on, ``clk_ctrl`` first rises one cycle after ``rst_n`` is
+       released, so the core samples control registers that have never been
+       reset. An ``ENABLE`` that woke as 1 lets the core take beats, and the
+       later control reset leaves it busy mid-codeword.
+     - serious
+     - The core datapath ignores ``ENABLE`` and generator requests until the
+       first ``clk_ctrl`` rising edge after the release has passed, and the
+       generator request is a four-phase handshake that a control reset
+       drops.
+     - Run ``power_on`` and the four-state Icarus run.
+   * - S3
+     - Data sets 5 and 6 arrive back to back. The header number comes from a
+       register that software must change in an 896-cycle window that
+       nothing marks, so a set's first or last codeword can carry the wrong
+       number.
+     - serious
+     - ``DS_NEXT`` and ``SET_LENGTH`` registers: the input coder copies
+       ``DS_NEXT`` at the first beat of each set, restarts the index and
+       raises ``SET_START``, so software has a whole set to write the next
+       number.
+     - Run ``dataset`` (sets of three codewords back to back at full rate).
