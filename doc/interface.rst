@@ -120,8 +120,9 @@ offset  name             type  reset        contents
 0x044   ``GEN_DATA``     RW                 generator word at ``GEN_ADDR``
 ======  ===============  ====  ===========  ============================================
 
-Unused bits read 0 and ignore writes. An offset not in the table gets
-``DECERR`` (0b11) on a read or a write, reads 0, and changes nothing.
+Unused bits read 0 and ignore writes. A write to a read-only register gets
+``OKAY`` and changes nothing. An offset not in the table gets ``DECERR``
+(0b11) on a read or a write, reads 0, and changes nothing.
 
 ``STATUS`` fields:
 
@@ -182,8 +183,9 @@ Transfers
 The slave serves one transfer at a time. It takes a write when both
 ``awvalid`` and ``wvalid`` are high, raising ``awready`` and ``wready`` together
 for one cycle, and gives ``bvalid`` when the write is done. It takes a read
-when ``arvalid`` is high and no write is waiting, and gives ``rvalid`` when the
-data is ready. A generator access takes a few core cycles longer than a
+when ``arvalid`` is high unless ``awvalid`` and ``wvalid`` are both high, and
+gives ``rvalid`` when the data is ready. ``irq`` changes at the same
+``clk_ctrl`` edge as ``IRQ_STATUS`` and ``IRQ_ENABLE``. A generator access takes a few core cycles longer than a
 register.
 
 Where requests meet:
@@ -210,9 +212,12 @@ Reset behaviour
 =====================  ============================================================
 reset                  what is seen
 =====================  ============================================================
-``rst_n`` low          ``s_axis_tready``, ``m_axis_tvalid`` low; ``ctrl_phase`` low
-                       from the first cycle; ``clk_ctrl`` stops, so the AXI4-Lite
-                       outputs hold; frames and core counters are cleared
+``rst_n`` low          ``s_axis_tready`` low from the cycle after ``rst_n`` is
+                       first sampled low (a beat taken at that edge is lost with
+                       the datapath), ``m_axis_tvalid`` low one cycle later;
+                       ``ctrl_phase`` low from the cycle after that first edge;
+                       ``clk_ctrl`` stops, so the AXI4-Lite outputs hold; frames
+                       and core counters are cleared
 ``rst_n`` released     ``ctrl_phase`` rises in the first cycle after the release;
                        the datapath starts after the first ``clk_ctrl`` edge, with
                        a new data set at index 0 if ``ENABLE`` is set

@@ -200,7 +200,9 @@ Column-0 flag
 
 The flag ``gen_current`` records that G holds the rows of column 0 and that the
 engine is at a codeword boundary. A core reset, every generator write and a
-rising ``ENABLE`` clear it. While it is clear and ``ENABLE`` is set, the engine
+rising ``ENABLE`` at a codeword boundary clear it. A rising ``ENABLE`` inside a
+codeword leaves it set, because the generator cannot change there and a clear
+flag would hold the codeword for ever. While it is clear and ``ENABLE`` is set, the engine
 refuses its first step and primes: it reads address 0 of both memories in
 cycle P, loads G_0 and G_1 and reads address 1 at the end of cycle P + 1, and
 loads G_2 and G_3 and sets the flag at the end of cycle P + 2. The first step
@@ -370,9 +372,14 @@ first sampled high at edge R, ``ctrl_phase`` is high in the next cycle and
 ``clk_ctrl`` rises at R + 1.
 
 All paths between ``clk_ctrl`` and ``clk_core`` are synchronous and timed at
-one core period by the SDC, with no exception. A signal from the core that the
-control domain must not miss (an event) is held in a core register until a
-``ctrl_edge`` cycle, and the control domain samples it at that edge.
+one core period by the SDC, with no exception. A core signal that the control
+domain reads must give the right result whether the control registers see its
+value from before or after their shared edge. In silicon they see the old
+value, but in simulation ``clk_ctrl`` rises a delta after the divider flop and
+they can see the new one. An event is therefore held in a core register on the
+free-running clock until the cycle after a ``ctrl_edge`` cycle, so that it is
+present on both sides of the edge, and the control domain ORs it into
+``IRQ_STATUS`` at that edge.
 
 Resets
 ------
@@ -620,9 +627,11 @@ drops ``gen_ack``. A control reset drops ``gen_request``, so no stale request
 survives it, and the core gates the request and ``ctrl_enable`` with the start
 flag so that nothing acts before the control registers are reset at power-on.
 
-Events are held in core registers and cleared in each ``ctrl_edge`` cycle;
-the control unit ORs ``event_pending | event_now`` into ``IRQ_STATUS`` at its
-edge.
+Events are held in core registers on the free-running clock and cleared in
+the cycle after each ``ctrl_edge`` cycle; the control unit ORs
+``event_pending | event_now`` into ``IRQ_STATUS`` at its edge. An event can
+therefore be seen at two successive ``clk_ctrl`` edges, which is harmless
+because ``IRQ_STATUS`` bits are sticky.
 
 Verification
 ------------

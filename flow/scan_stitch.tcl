@@ -1,0 +1,173 @@
+# Scan chain stitching of wenc
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+read_db $build_dir/3_gpl.odb
+set block [ord::get_db_block]
+
+# Collect the scan flops by location
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+}
+set chain_count 16
+set chain_limit 500
+set flop_count [llength $flops]
+if {$flop_count == 0 || $flop_count > $chain_count * $chain_limit} {
+  error "scan_stitch: $flop_count scan flops do not fit $chain_count chains of at most $chain_limit"
+}
+
+# Split the flops into a 4 x 4 grid of regions of equal count
+# Columns are cut by x and each column by y, so every region holds a sixteenth of the flops
+# wherever they crowd.
+proc split_even {items parts} {
+  set pieces {}
+  set count [llength $items]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$count * $part / $parts}]
+    set last [expr {$count * ($part + 1) / $parts - 1}]
+    lappend pieces [lrange $items $first $last]
+  }
+  return $pieces
+}
+set regions {}
+foreach column [split_even [lsort -integer -index 0 $flops] 4] {
+  foreach region [split_even [lsort -integer -decreasing -index 1 $column] 4] {
+    lappend regions $region
+  }
+}
+
+# Order a region as a U from its north edge and back
+# The western half runs south in bands 4.32 um (16 rows) high and the eastern half returns
+# north, each band a serpentine in x, so both chain ends lie near the north edge with the scan
+# pins.
+proc serpentine {items descending} {
+  set band_height [expr {round(4.32 * [ord::microns_to_dbu 1])}]
+  set bands {}
+  foreach item $items {
+    dict lappend bands [expr {[lindex $item 1] / $band_height}] $item
+  }
+  set band_order [lsort -integer [dict keys $bands]]
+  if {$descending} {
+    set band_order [lreverse $band_order]
+  }
+  set order {}
+  set eastward 1
+  foreach band $band_order {
+    set row [lsort -integer -index 0 [dict get $bands $band]]
+    if {!$eastward} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+set ordered_regions {}
+foreach region $regions {
+  lassign [split_even [lsort -integer -index 0 $region] 2] western eastern
+  lappend ordered_regions [concat [serpentine $western 1] [serpentine $eastern 0]]
+}
+
+# Give each region the scan ports nearest to it
+# Regions sorted by their mean x take the chain numbers whose scan_in pins are sorted by x.
+proc mean_x {items} {
+  set sum 0
+  foreach item $items {
+    incr sum [lindex $item 0]
+  }
+  return [expr {$sum / [llength $items]}]
+}
+set region_keys {}
+for {set region 0} {$region < $chain_count} {incr region} {
+  lappend region_keys [list $region [mean_x [lindex $ordered_regions $region]]]
+}
+set port_keys {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set pin_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  lappend port_keys [list $chain [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+}
+set chain_of_region {}
+foreach region_key [lsort -integer -index 1 $region_keys] port_key [lsort -integer -index 1 $port_keys] {
+  dict set chain_of_region [lindex $region_key 0] [lindex $port_key 0]
+}
+
+# Remove a dead driver and what feeds only it
+# A scan output loses its tie (and any port buffer) when it moves to the chain's last flop.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# Stitch the chains
+# SI of each flop takes the QN of the one before it, so every chain inverts at each flop. The
+# design has no synchronizer, so no chain can end on a synchronizer's first stage.
+set scan_tie [$block findNet scan_tie_low]
+$scan_tie setDoNotTouch 0
+set report [open $build_dir/reports/scan_chains.txt w]
+set lengths {}
+for {set region 0} {$region < $chain_count} {incr region} {
+  set chain [dict get $chain_of_region $region]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  set members [lindex $ordered_regions $region]
+  puts $report "chain $chain length [llength $members]"
+  foreach item $members {
+    set flop [lindex $item 2]
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_qn"]
+      $output connect $previous
+    }
+    puts $report "  [$flop getName]"
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  remove_dead_drivers $old_net
+  dict set lengths $chain [llength $members]
+}
+close $report
+remove_dead_drivers $scan_tie
+
+# Report
+foreach chain [lsort -integer [dict keys $lengths]] {
+  puts "scan_stitch: chain $chain has [dict get $lengths $chain] flops"
+}
+puts "scan_stitch: $flop_count flops in $chain_count chains, longest [tcl::mathfunc::max {*}[dict values $lengths]]"
+write_db $build_dir/3_scan.odb
+puts "scan_stitch: wrote $build_dir/3_scan.odb"
