@@ -26,6 +26,7 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 
 # Buffer the ports
 buffer_ports
+global_connect
 
 # Place
 # One site of padding beside each cell and a 55% target density leave room for the repair

@@ -26,6 +26,9 @@ estimate_parasitics -placement
 # The 30 ps margin covers the step from placement estimates to routed parasitics.
 repair_timing -setup -setup_margin 30
 detailed_placement
+
+# Join the new buffers to the supplies
+global_connect
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

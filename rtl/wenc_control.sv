@@ -268,8 +268,13 @@ module wenc_control
 
   // stage generator words
   always_ff @(posedge clk_ctrl) begin
-    if (write_taken && write_offset == OFFSET_GEN_DATA && !gen_blocked && s_axil_wstrb == 4'hF) begin
-      staging[32 * gen_addr[2:0] +: 32] <= s_axil_wdata;
+    // Select the word by comparison, because Yosys turns an indexed part-select on the
+    // left into a negative part-select of wdata that Verilator reads as zero.
+    for (int word = 0; word < 8; word++) begin
+      if (write_taken && write_offset == OFFSET_GEN_DATA && !gen_blocked && s_axil_wstrb == 4'hF
+          && gen_addr[2:0] == 3'(word)) begin
+        staging[32 * word +: 32] <= s_axil_wdata;
+      end
     end
   end
 

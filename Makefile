@@ -1,0 +1,90 @@
+# Manaslu-WENC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
+PYTHON ?= python3
+BUILD := build/wenc
+STAMP := flow/stamp.sh
+
+# Pin the thread count so that runs repeat exactly.
+export NUM_CORES := 4
+export WENC_BUILD := $(BUILD)
+
+RTL := rtl/wenc_pkg.sv $(filter-out rtl/wenc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE
+
+# model and testbench
+cases:
+	$(PYTHON) model/wenc_model.py cases --out tests/cases
+
+check-model:
+	$(PYTHON) model/wenc_model.py check
+
+bench:
+	signoff run signoff/wenc.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
+
+# synthesis
+# The platform assigns DONT_USE_CELLS itself, so the whole list goes on the command line.
+# DFFHQx4 is added because it has no scan twin.
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SETTINGS := NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+ORFS_RESULTS := $(SYNTH_DIR)/orfs/results/asap7/wenc/base
+
+synth: $(SYNTH_DIR)/1_synth.v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@STAMP_SETTINGS="$(SYNTH_SETTINGS)" $(STAMP) $@ $(RTL) flow/config.mk flow/synth.tcl constraints/wenc_flow.sdc
+
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(SYNTH_DIR)/orfs $(SYNTH_SETTINGS) synth
+	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_synth.sdc $(SYNTH_DIR)/
+	cp $(SYNTH_DIR)/orfs/reports/asap7/wenc/base/synth_stat.txt $(SYNTH_DIR)/
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# floorplan, power grid and scan flops
+floorplan: $(BUILD)/2_scan.odb
+
+$(BUILD)/floorplan.sha: $(SYNTH_DIR)/1_synth.v FORCE
+	@$(STAMP) $@ $(SYNTH_DIR)/1_synth.v flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl
+
+$(BUILD)/2_scan.odb: $(BUILD)/floorplan.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/2_scan.log
+
+# placement, scan chains and repair
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/place.sha: $(BUILD)/2_scan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/2_scan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+	  flow/report_timing.tcl flow/layout_image.py constraints/wenc_flow.sdc constraints/wenc_func.sdc
+
+$(BUILD)/3_place.odb: $(BUILD)/place.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_gpl.log
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log
+	$(OPENROAD) flow/place_repair.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
+	$(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(BUILD)/logs/3_place_func.log
+
+# checks of the placed design
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) flow/check_floorplan.tcl
+
+check-place: $(BUILD)/3_place.odb
+	$(OPENROAD) flow/check_place.tcl
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/wenc.toml --early $(BUILD)/3_place.odb -j $(NUM_CORES)
+
+ci:
+	bash .ci/run
+
+FORCE:

@@ -1,0 +1,52 @@
+# Fill and final views of wenc
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Read the routed design
+if {[info exists ::env(FINISH_INPUT)]} {
+  set finish_input [file normalize $::env(FINISH_INPUT)]
+} else {
+  set finish_input $build_dir/5_route.odb
+}
+read_db $finish_input
+puts "finish: read $finish_input"
+
+# Fill every row, decap first
+# The filler cells keep the taps' LVT flavour. They have no Liberty view, so they add nothing
+# to timing or power.
+set fill_masters {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_masters ${name}_ASAP7_75t_L
+}
+filler_placement $fill_masters
+check_placement -verbose
+
+# Connect the supplies of the new cells
+global_connect
+
+# Count the cells by kind
+set block [ord::get_db_block]
+set counts {decap 0 filler 0}
+foreach inst [$block getInsts] {
+  switch -glob [[$inst getMaster] getName] {
+    DECAP* { dict incr counts decap }
+    FILLER* { dict incr counts filler }
+  }
+}
+puts "finish: [dict get $counts decap] decap and [dict get $counts filler] filler cells"
+
+# Write the database, the DEF and the netlist
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build_dir/final.v
+puts "finish: wrote $build_dir/final.odb, final.def and final.v"
+
+# Stream the GDS and draw the layout
+if {[info exists ::env(PYTHON_EXE)]} {
+  set python $::env(PYTHON_EXE)
+} else {
+  set python python3
+}
+puts [exec klayout -zz -r $flow_dir/gds.py -rd def_file=$build_dir/final.def -rd gds_file=$build_dir/final.gds 2>@1]
+puts [exec $python $flow_dir/layout_image.py $build_dir/final.def $build_dir/reports/final.png]

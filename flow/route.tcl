@@ -1,0 +1,67 @@
+# Detailed routing of wenc
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/corners.tcl
+set_thread_count $thread_count
+
+# Read the globally routed design
+read_corners {slow fast}
+read_db $build_dir/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+if {![grt::have_routes]} {
+  error "route: $build_dir/5_1_grt.odb holds no global routes"
+}
+
+# Route
+set reports $build_dir/reports
+set start [clock seconds]
+detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log \
+  -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 10 -verbose 1
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+# Count the markers and the wire
+# The router prints the via count of each layer in its own summary.
+set markers 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set report [open $reports/5_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set length 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+    incr length [$wire getLength]
+  }
+}
+puts [format "route: %d markers, %.0f um of signal wire, %.1f minutes" $markers \
+  [expr {double($length) / $dbu}] $minutes]
+
+# Save the database before extraction, which drops the router's patches
+write_db $build_dir/5_route.odb
+puts "route: wrote $build_dir/5_route.odb"
+
+# Report timing on extracted parasitics
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/5_route_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/5_route_hold_$corner.rpt
+}
+report_corner_slack route
+report_tns -max -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_drv.rpt
+if {$markers > 0} {
+  error "route: $markers routing markers remain, see $reports/5_route_drc.rpt"
+}

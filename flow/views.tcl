@@ -1,0 +1,67 @@
+# Hand-off views of wenc
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Read the final design
+if {[info exists ::env(VIEWS_INPUT)]} {
+  set views_input [file normalize $::env(VIEWS_INPUT)]
+} else {
+  set views_input $build_dir/final.odb
+}
+set views $build_dir/views
+file mkdir $views
+read_db $views_input
+puts "views: read $views_input"
+
+# Write the abstract and the netlist
+write_abstract_lef -bloat_occupied_layers $views/wenc.lef
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $views/wenc.v
+puts "views: wrote $views/wenc.lef and $views/wenc.v"
+
+# Run a helper script in a fresh session
+proc run_session {script settings} {
+  global flow_dir thread_count
+  foreach {name value} $settings {
+    set ::env($name) $value
+  }
+  puts [exec openroad -no_init -exit -threads $thread_count $flow_dir/$script 2>@1]
+  foreach {name value} $settings {
+    unset ::env($name)
+  }
+}
+
+# Extract the parasitics
+# The kit has one set of extraction rules, so both corners get the same SPEF.
+run_session extract.tcl [list EXTRACT_DB $views_input EXTRACT_SPEF $views/wenc.spef]
+foreach kit_corner {SS FF} {
+  file copy -force $views/wenc.spef $views/wenc_$kit_corner.spef
+}
+file delete $views/wenc.spef
+
+# Write each mode's constraints as read at the slow corner
+foreach mode {func shift} {
+  run_session view_mode.tcl [list VIEW_CORNER slow VIEW_DB $views_input VIEW_SPEF $views/wenc_SS.spef \
+    VIEW_SDC $project_dir/constraints/wenc_$mode.sdc VIEW_SDC_OUT $views/wenc_$mode.sdc]
+}
+
+# Write a timing model of each corner in a session of its own
+# The model is written from a copy of the functional constraints without set_driving_cell,
+# because the driver's delay would otherwise be counted into every arc.
+set source [open $project_dir/constraints/wenc_func.sdc]
+set model_sdc [open $views/model_func.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $model_sdc $line
+  }
+}
+close $source
+close $model_sdc
+foreach {corner kit_corner} {slow SS fast FF} {
+  run_session view_mode.tcl [list VIEW_CORNER $corner VIEW_DB $views_input VIEW_SPEF $views/wenc_$kit_corner.spef \
+    VIEW_SDC $views/model_func.sdc VIEW_LIB $views/wenc_$kit_corner.lib]
+}
+
+# Copy the GDS beside the other views
+file copy -force [file rootname $views_input].gds $views/wenc.gds
+puts "views: wrote the views in $views"
