@@ -1,0 +1,86 @@
+# Manaslu-WENC
+
+Manaslu-WENC is the write encoder of an enterprise tape drive controller. It
+takes user data on a 64-bit AXI4-Stream, run-length codes it at rate 32/33,
+computes the parity of a systematic QC-LDPC code of 8,192 bits (28
+information and 4 parity block columns of 256 x 256 circulants), codes the
+parity at rate 16/17, and interleaves frames of eight codewords over the 32
+tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
+with 18 SRAM macros and about 38,500 standard cells at synthesis. It is **not
+signed off yet**: the design has been taken through placement, and the clock
+tree, routing and the full sign-off run are still open.
+
+![Placed layout](runs/03-trial-placement.png)
+
+The specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, the review of the plan is `doc/design_review.rst` and
+the notes for chip integration are `doc/integration.rst`.
+
+## Targets and results
+
+Figures come from the runs recorded in `runs/`; each names its run and the
+commit it was made from. Timing figures before routing use placement
+parasitics and ideal clocks, and every figure that rests on the
+typical-only SRAM views is an estimate.
+
+| target | limit | measured | run | status |
+|---|---|---|---|---|
+| sustained rate | 896 cycles per codeword | 896 (`FIGURE cycles_per_codeword`) | bench `test=workload` | met |
+| testbench | all runs pass | 11 of 11 runs pass | `signoff --only lock,design,bench` | met |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | passed; 5 survivors listed | `signoff --only coverage,mutants` | met, survivors open |
+| cells at synthesis | about 48,000 | 38,529 (K = 8) | runs/01 | K = 16 gives 57,554 |
+| setup at SS, placed | 909 ps, 27 ps uncertainty, 5% OCV | WNS +84.7 ps, TNS 0 (estimate) | runs/03 | met at placement |
+| utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03 | met |
+| scan | chains of at most 500 flops | 16 chains of 285 to 286 | runs/03 | met at placement |
+| hold at SS and FF | no violation | not yet measured | | open |
+| clock skew at flops | 80 ps | not yet measured | | open |
+| insertion delay | 350 ps core, 420 ps control | not yet measured | | open |
+| hold buffers | 10% of cell area | not yet measured | | open |
+| idle power | 15% of full load | not yet measured | | open |
+| SLVT share | 25% of cells | 0% at placement | runs/03 | met so far |
+| static IR drop | 2% per rail | not yet measured | | open |
+| DRC, LVS | kit deck clean | not yet run | | open |
+
+## Building and testing
+
+The test command is `bash .ci/run`. It checks the reference model, runs
+`signoff run signoff/wenc.toml --only lock,design,bench`, synthesizes the
+block, takes it through floorplan and placement, runs `signoff run --early` on
+the placed database and holds the placement to the floorplan and scan
+targets. It takes about 15 minutes.
+
+Other targets:
+
+| command | what it does |
+|---|---|
+| `make cases` | regenerates the test vectors in `tests/cases/` from the model |
+| `make check-model` | the model's self-checks |
+| `make bench` | the testbench through `signoff` |
+| `make synth` | synthesis into `build/wenc/synth/` |
+| `make floorplan`, `make place` | the floorplan, scan and placement stages |
+| `make check-floorplan`, `make check-place` | the floorplan, scan and supply checks |
+| `make early` | `signoff run --early` on the placed database |
+
+Each stage is redone when the content of its inputs changes.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
+Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout with its Python
+module (`PYTHON_EXE`) and Python 3.11. The kit's files are read where they
+are installed and none is copied into the repository.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `sim/` | behavioural models of the SRAM macros and of the kit cells that the RTL instantiates |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the Python reference model, which writes `tests/cases/` |
+| `constraints/` | one SDC per mode, and the flow's SDC |
+| `flow/` | synthesis settings and the Tcl stages of the flow |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run records and the table of runs |
