@@ -27,8 +27,10 @@ cases:
 check-model:
 	$(PYTHON) model/wenc_model.py check
 
+BENCH_CHECKS ?= lock,design,bench
+
 bench:
-	signoff run signoff/wenc.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
+	signoff run signoff/wenc.toml --only $(BENCH_CHECKS) -j $(NUM_CORES) --out build/signoff/bench
 
 # synthesis
 # The platform assigns DONT_USE_CELLS itself, so the whole list goes on the command line.
