@@ -18,7 +18,8 @@ export WENC_BUILD := $(BUILD)
 RTL := rtl/wenc_pkg.sv $(filter-out rtl/wenc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE
+.PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
+  fourstate scan-shift cell-mix power-ratio
 
 # model and testbench
 cases:
@@ -85,6 +86,23 @@ check-place: $(BUILD)/3_place.odb
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/wenc.toml --early $(BUILD)/3_place.odb -j $(NUM_CORES)
+
+# the project's own sign-off scripts
+# CHECK_DB names the database that they judge; it moves to the final one once the flow
+# reaches it.
+CHECK_DB ?= $(BUILD)/3_place.odb
+
+fourstate:
+	bash tests/fourstate.sh
+
+scan-shift: $(CHECK_DB)
+	bash tests/scan_shift.sh $(CHECK_DB)
+
+cell-mix: $(CHECK_DB)
+	CELL_MIX_DB=$(CHECK_DB) $(OPENROAD) tests/cell_mix.tcl
+
+power-ratio: $(CHECK_DB)
+	bash tests/power_ratio.sh $(CHECK_DB)
 
 ci:
 	bash .ci/run
