@@ -151,7 +151,8 @@ bit       name           set when
 
 ``irq`` is high while any bit set in ``IRQ_STATUS`` is also set in
 ``IRQ_ENABLE``. An event in the core is held until the next ``clk_ctrl`` edge,
-so none is lost. Writing 1 clears a bit. If an event of a bit arrives at the
+so none is lost. An event raised before a core reset but not yet seen at a
+``clk_ctrl`` edge is delivered at the first edge after the release. Writing 1 clears a bit. If an event of a bit arrives at the
 same ``clk_ctrl`` edge as the write that clears it, the bit stays set.
 
 Generator access
@@ -168,9 +169,10 @@ R = 4 j + q holds g(j, q); word w holds bits 32 w + 31 to 32 w of the row.
   and returns word ``GEN_ADDR[2:0]``. The staging row is not read.
 * Each ``GEN_DATA`` access that succeeds adds 1 to ``GEN_ADDR``; 895 wraps to
   0.
-* A ``GEN_DATA`` access while ``ENABLE`` is set or ``BUSY`` is high, or with a
-  row number above 111, gets ``SLVERR`` and changes nothing, ``GEN_ADDR``
-  included. A read then returns 0.
+* A ``GEN_DATA`` access while ``ENABLE`` is set or ``BUSY`` is high, with a
+  row number above 111, or a write with a partial ``wstrb``, gets ``SLVERR``
+  and changes nothing, ``GEN_ADDR`` and the staging row included. A read then
+  returns 0.
 * Every generator write clears ``GEN_CURRENT``.
 
 Words 0 to 6 written for one row are kept in the staging row until they are

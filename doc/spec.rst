@@ -710,14 +710,17 @@ run               checks
                   ``DECERR``, W1C against a new event, write and read in one
                   cycle
 ``generator``     load and read back the generator with the engine idle,
-                  ``SLVERR`` while enabled and while busy, ``regen`` after
+                  ``SLVERR`` while enabled, while busy and on partial strobes
+                  (the staging row keeps its words), ``regen`` after
                   ``random16`` (R4)
 ``length``        the ``length`` case, with ``SHORT`` and ``LONG``
 ``dataset``       the ``dataset`` case, back to back at full rate
 ``core_reset``    ``rst_n`` in mid-traffic and during a pause with closed
                   gates, on both core phases, with an AXI4-Lite write and read
                   pending, then an access in the first cycle after; the
-                  output after the reset matches a fresh run (R2, R4)
+                  output after the reset matches a fresh run (R2, R4, S1); a
+                  ``SET_START`` raised just before the reset is delivered
+                  after it
 ``ctrl_reset``    ``s_axil_aresetn`` in mid-traffic, then an access in the
                   first ``clk_ctrl`` cycle after; the datapath completes and
                   drains

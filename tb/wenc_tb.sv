@@ -439,6 +439,30 @@ module wenc_tb;
     note($sformatf("generator words %0d to %0d read back", first, last));
   endtask
 
+  // Rewrite a row of the loaded generator with a refused partial write to every staged word
+  task automatic rewrite_row_partial(input int row);
+    int first;
+    logic [3:0] strobe;
+    first = 8 * row;
+    write_register(GEN_ADDR, first);
+    for (int index = first; index < first + 7; index++)
+      write_register(GEN_DATA, generator[index][31:0]);
+
+    // offer other data to each staged word on three strobes
+    for (int word = 0; word < 7; word++) begin
+      strobe = 4'hF ^ (4'b0001 << (word % 4));
+      write_register(GEN_ADDR, first + word);
+      write_expect(GEN_DATA, ~generator[first + word][31:0], strobe, SLVERR);
+      check_register(GEN_ADDR, 32'hFFFF_FFFF, first + word, "GEN_ADDR after a partial GEN_DATA write");
+    end
+
+    // commit the row with word 7 and read it back
+    write_register(GEN_ADDR, first + 7);
+    write_register(GEN_DATA, generator[first + 7][31:0]);
+    verify_generator(first, first + 7);
+    note($sformatf("row %0d kept its staged words over partial GEN_DATA writes", row));
+  endtask
+
   task automatic load_input(input string name, input int offset, input int expected);
     int count;
     source.load({"tests/cases/", name, "/input.hex"}, offset, count);
@@ -802,6 +826,7 @@ module wenc_tb;
     check_register(STATUS, GEN_CURRENT, 0, "GEN_CURRENT after a load");
     verify_generator(0, GEN_WORDS - 1);
     check_register(GEN_ADDR, 32'hFFFF_FFFF, 0, "GEN_ADDR after reading every word");
+    rewrite_row_partial(5);
 
     // SLVERR while enabled
     write_register(DS_NEXT, 32'h00A5C3);
@@ -949,6 +974,33 @@ module wenc_tb;
                      response_name(write_response), response_name(read_response), data, value));
   endtask
 
+  // Take a set's first beat in the cycle before rst_n is first sampled low, in a cycle that does or
+  // does not end on a clk_ctrl edge. The beat's SET_START must reach IRQ_STATUS, after the reset if need be.
+  task automatic core_reset_after_set_start(input bit ctrl_cycle);
+    int unsigned taken;
+    write_register(IRQ_STATUS, SET_START);
+    check_register(IRQ_STATUS, SET_START, 0, "IRQ_STATUS before the set's first beat");
+    check_register(CW_INDEX, 32'hFFFF_FFFF, 0, "CW_INDEX before the set's first beat");
+    wait_ready(1000);
+
+    // present the beat one cycle ahead of the wanted phase, since tready is high
+    while (ctrl_phase !== !ctrl_cycle)
+      step();
+    source.send_one(64'h0, 1'b1);
+    taken = source.single_cycle;
+    if (ctrl_phase !== ctrl_cycle || cycle != taken + 1)
+      fail("lost the clk_ctrl phase while placing the core reset behind a beat");
+    rst_n = 1'b0;
+    step(10);
+    rst_n = 1'b1;
+
+    master.wait_ctrl_edge();
+    check_register(IRQ_STATUS, SET_START, SET_START,
+                   $sformatf("IRQ_STATUS after a core reset one cycle behind a set's first beat (ctrl_phase %0d)", ctrl_cycle));
+    check_counters(0, 0, 0, 0);
+    note($sformatf("SET_START of a beat taken just before the core reset reached IRQ_STATUS, ctrl_phase %0d", ctrl_cycle));
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     power_on(3);
@@ -970,6 +1022,10 @@ module wenc_tb;
     check_register(CTRL, 32'hFFFF_FFFF, 1, "CTRL kept over the core reset");
     check_register(DS_NEXT, 32'hFFFF_FFFF, 32'h00A5C3, "DS_NEXT kept over the core reset");
     note("core reset during a pause: counters cleared, registers kept");
+
+    // events raised just before a core reset
+    core_reset_after_set_start(1);
+    core_reset_after_set_start(0);
 
     // reset in codeword 3 on a clk_ctrl edge
     fork
