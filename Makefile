@@ -19,7 +19,7 @@ RTL := rtl/wenc_pkg.sv $(filter-out rtl/wenc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
-  fourstate scan-shift cell-mix power-ratio
+  fourstate scan-shift cell-mix power-ratio cts clock-report
 
 # model and testbench
 cases:
@@ -76,6 +76,23 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sha
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log
 	$(OPENROAD) flow/place_repair.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
 	$(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(BUILD)/logs/3_place_func.log
+
+# clock tree and post-tree repair in both modes
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/cts.sha: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl flow/cts_repair.tcl \
+	  constraints/wenc_func.sdc constraints/wenc_shift.sdc
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_tree.log
+	REPAIR_MODE=func $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/logs/4_cts_func.log
+	REPAIR_MODE=shift $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/logs/4_cts_shift.log
+
+clock-report: $(BUILD)/4_cts.odb
+	REPORT_DB=$(BUILD)/4_cts.odb $(OPENROAD) flow/clock_report.tcl
+	REPORT_DB=$(BUILD)/4_cts.odb CLOCK_CORNER=typical $(OPENROAD) flow/clock_report.tcl
 
 # checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb

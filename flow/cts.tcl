@@ -9,7 +9,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build_dir/3_place.odb
-# Balance under the functional constraints, where clk_ctrl comes from the divider alone
+# Balance in the functional mode, where clk_ctrl comes from the divider alone.
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 # Estimate clock wires on M5 rather than with the platform's 51 ohm/um, because the trunk and
@@ -19,7 +19,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {
   return [expr {double($value) / [ord::microns_to_dbu 1]}]
 }
@@ -30,7 +29,6 @@ set mux_pin [get_property [get_clocks clk_ctrl] sources]
 set mux_iterm [$block findITerm [get_full_name $mux_pin]]
 set mux [$mux_iterm getInst]
 set ctrl_net [$mux_iterm getNet]
-# The divider's QN reaches the mux through an inverter, which is sized up as a clock cell.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -39,9 +37,10 @@ proc driver_of {net} {
   }
   return ""
 }
+# The divider's QN reaches the mux through an inverter, which is sized up as a clock cell.
 set divider ""
-set mux_net [[$mux findITerm B1] getNet]
-set driver [driver_of $mux_net]
+set source_path [list [$mux findITerm B1]]
+set driver [driver_of [[$mux findITerm B1] getNet]]
 while {$driver ne "" && $divider eq ""} {
   set inst [$driver getInst]
   if {[[$inst getMaster] isSequential]} {
@@ -49,6 +48,7 @@ while {$driver ne "" && $divider eq ""} {
   } elseif {[string match INV* [[$inst getMaster] getName]]} {
     puts "cts: size [$inst getName] ([[$inst getMaster] getName]) to INVx4_ASAP7_75t_SL"
     replace_cell [get_cells [$inst getName]] INVx4_ASAP7_75t_SL
+    lappend source_path [$inst findITerm A]
     set driver [driver_of [[$inst findITerm A] getNet]]
   } else {
     set driver ""
@@ -56,6 +56,25 @@ while {$driver ne "" && $divider eq ""} {
 }
 if {$divider eq ""} {
   error "cts: no divider flop found ahead of [$mux getName]"
+}
+
+# Keep data loads off the source path of clk_ctrl
+# The divider's output also feeds logic and a scan input. Hold repair would buffer those nets
+# and so delay clk_ctrl, so the data loads move behind a buffer and the path is left untouched.
+foreach keep $source_path {
+  set net [$keep getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && $iterm ne $keep} {
+      lappend others [get_pins [$iterm getName]]
+    }
+  }
+  if {[llength $others]} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [$net getName] -load_pins $others \
+      -buffer_name clk_ctrl_data -net_name clk_ctrl_data
+  }
+  $net setDoNotTouch 1
+  puts "cts: [$net getName] drives only [[$keep getInst] getName] and is not touched"
 }
 puts "cts: clk_ctrl leaves [$mux getName] ([$ctrl_net getName]), divided by [$divider getName]"
 
@@ -108,12 +127,32 @@ foreach net $gate_nets {
   }
 }
 
-# Group the sinks of clk into west, middle and east by thirds of the core
+# Find the root gates with more than 256 registers below them
+# These branches are the deepest, so they hang on the hub and skip a tap stage.
+set hub_gates {}
+foreach gate $root_gates {
+  set registers 0
+  foreach iterm [[[gate_output $gate] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set output [gate_output [$iterm getInst]]
+    if {$output eq ""} {
+      incr registers
+    } else {
+      incr registers [expr {[llength [[$output getNet] getITerms]] - 1}]
+    }
+  }
+  if {$registers > 256} {
+    lappend hub_gates [$gate findITerm CLK]
+    puts "cts: [$gate getName] with $registers registers hangs on the hub"
+  }
+}
+
+# Group the other sinks of clk into west, middle and east by thirds of the core
 set core [$block getCoreArea]
 set third [expr {[$core dx] / 3.0}]
 set groups {west {} middle {} east {}}
 foreach iterm [$clk_net getITerms] {
-  if {[$iterm isOutputSignal]} continue
+  if {[$iterm isOutputSignal] || $iterm in $hub_gates} continue
   lassign [$iterm getAvgXY] found x y
   set band [expr {min(2, int(($x - [$core xMin]) / $third))}]
   dict lappend groups [lindex {west middle east} $band] $iterm
@@ -121,7 +160,7 @@ foreach iterm [$clk_net getITerms] {
 
 # Build the trunk
 # Each group gets a tap buffer at the centre of its sinks. A hub in line with the clk pin feeds
-# the taps on M6, and a root buffer beside the pin drives the hub up M5.
+# the taps and the deep gates on M6, and a root buffer beside the pin drives the hub up M5.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffers {}
 set tap_ys {}
@@ -142,7 +181,7 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set hub_y [expr {[tcl::mathop::+ {*}$tap_ys] / [llength $tap_ys]}]
 set hub [get_full_name [insert_buffer -buffer_cell $trunk_buffer -net [$clk_net getName] \
-  -load_pins [lmap name $tap_buffers {get_pins $name/A}] \
+  -load_pins [concat [lmap name $tap_buffers {get_pins $name/A}] [lmap iterm $hub_gates {get_pins [$iterm getName]}]] \
   -location [list $pin_x $hub_y] -buffer_name clk_hub -net_name clk_hub]]
 set root_y [expr {[microns [$core yMin]] + 1.0}]
 set root [get_full_name [insert_buffer -buffer_cell $trunk_buffer -net [$clk_net getName] \
@@ -160,13 +199,93 @@ foreach inst [concat $root $hub $tap_buffers] {
 assign_ndr -ndr clock_trunk -net [$clk_net getName]
 puts "cts: trunk nets [concat [$clk_net getName] $trunk_nets]"
 
-# Build the branches below the gates
+# Build the register branches below the gates
 # Every gated net and clk_ctrl is listed, because the tree builder leaves an unlisted net behind
 # a gate unbuffered and would buffer the hand-built trunk again.
-set branch_nets [lsort -unique [concat [lmap net $gate_nets {$net getName}] [$ctrl_net getName]]]
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets $branch_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL \
-  -sink_clustering_enable
+set frame_nets {}
+set register_nets {}
+foreach net [concat $gate_nets [list $ctrl_net]] {
+  set macros 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr macros
+    } else {
+      incr others
+    }
+  }
+  if {$macros > 0 && $others == 0} {
+    lappend frame_nets [$net getName]
+  } else {
+    lappend register_nets [$net getName]
+  }
+}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [lsort -unique $register_nets] -buf_list $clock_buffers \
+  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable
+
+# Build the macro branches by hand
+# A frame gate clocks only its eight macros, whose clock pins load 25 fF each. Every macro gets
+# a leaf buffer beside its pin and each row of four a buffer at its middle. The tree builder
+# stops with CTS-0065 when it is run a second time for these nets alone.
+puts "cts: macro branches [lsort $frame_nets]"
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach name $frame_nets {
+  set rows {north {} south {}}
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $name -load_pins [get_pins [$iterm getName]] \
+      -location [list [microns $x] [microns [expr {$y - 1000}]]] -buffer_name ${name}_leaf -net_name ${name}_leaf]
+    dict lappend rows [expr {$y > $middle_y ? "north" : "south"}] [list [get_full_name $leaf] $x $y]
+  }
+  foreach {row leaves} $rows {
+    if {![llength $leaves]} continue
+    set xs [lmap leaf $leaves {lindex $leaf 1}]
+    set ys [lmap leaf $leaves {lindex $leaf 2}]
+    set x [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net $name \
+      -load_pins [lmap leaf $leaves {get_pins [lindex $leaf 0]/A}] \
+      -location [list $x [expr {$y + ($row eq "north" ? -8 : 8)}]] -buffer_name ${name}_$row -net_name ${name}_$row
+  }
+}
+
+# Pull leaf buffers to the middle of their registers
+# Around the generator macros the tree builder can leave a leaf buffer 60 um from the registers
+# it drives, which breaks the clock-pin slew limit. The long wire moves upstream, where it has a
+# buffer input at its end.
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    if {![[$inst getMaster] isSequential] || [gate_output $inst] ne ""} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || ![llength $xs]} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 20]} {
+    set inst [$driver getInst]
+    puts [format "cts: move %s by %.1f um to its registers" [$inst getName] \
+      [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+}
 detailed_placement
 
 # Walk a branch down to its registers and macros
@@ -249,3 +368,138 @@ foreach entry $detached {
   puts [format "cts: hang %s on %s, %.1f um from its nearest register" \
     [[$iterm getInst] getName] $best [microns $best_distance]]
 }
+
+# Pad the shallower branches to one latency per domain
+# The arrival is taken midway between early and late, which removes the derate. A branch is
+# padded where every register and macro below it is early by more than the threshold and its
+# parent is not, so that one buffer serves the whole branch. The divider and the test mux keep
+# their tap, because clk_ctrl starts there.
+set_propagated_clock [all_clocks]
+set targets [dict create clk_core 300.0 clk_ctrl 360.0]
+set roots [dict create clk_core $clk_net clk_ctrl $ctrl_net]
+set fixed_nets [list [$clk_net getName]]
+foreach inst [list $root $hub] {
+  lappend fixed_nets [[[[$block findInst $inst] findITerm Y] getNet] getName]
+}
+set pad_threshold 20.0
+set pad_count 0
+proc mid_arrival {iterm} {
+  set pin [get_pins [$iterm getName]]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+proc branch_arrivals {root} {
+  lassign [walk_branch $root] parents sinks
+  set latest [dict map {net parent} $parents {expr {-Inf}}]
+  set direct $latest
+  set arrivals {}
+  foreach sink $sinks {
+    lassign $sink iterm net
+    set time [mid_arrival $iterm]
+    lappend arrivals [list $iterm $time]
+    if {[dict get $direct $net] < $time} {
+      dict set direct $net $time
+    }
+    while {$net ne ""} {
+      if {[dict get $latest $net] < $time} {
+        dict set latest $net $time
+      }
+      set net [dict get $parents $net]
+    }
+  }
+  return [list $parents $latest $direct $arrivals]
+}
+
+# Put one buffer between a clock net and some of its loads, at their centre
+proc pad_loads {net loads} {
+  global block divider mux
+  set pins {}
+  set macro 0
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    if {[$iterm getInst] eq $divider || [$iterm getInst] eq $mux} continue
+    lappend pins [get_pins [$iterm getName]]
+    set macro [expr {$macro || [[[$iterm getInst] getMaster] isBlock]}]
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $pins]} {
+    return 0
+  }
+  set x [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+  set y [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set cell [expr {[llength $pins] > 2 || $macro ? "BUFx12f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+    -buffer_name clk_pad -net_name clk_pad
+  return 1
+}
+foreach clock {clk_core clk_ctrl} {
+  estimate_parasitics -placement
+  lassign [branch_arrivals [dict get $roots $clock]] parents latest direct arrivals
+  foreach gate $root_gates {
+    set name [[[gate_output $gate] getNet] getName]
+    if {[dict exists $latest $name]} {
+      puts [format "cts: %s branch %s deepest sink %.1f ps" $clock [$gate getName] [dict get $latest $name]]
+    }
+  }
+  set deepest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 1}]]
+  set target [dict get $targets $clock]
+  if {$deepest > $target} {
+    puts [format "cts: %s deepest sink at %.1f ps, over the %.0f ps target, which moves to it" \
+      $clock $deepest $target]
+    set target $deepest
+    dict set targets $clock $target
+  }
+  for {set round 1} {$round <= 24} {incr round} {
+    set padded 0
+    dict for {net time} $latest {
+      if {$net in $fixed_nets || $time == -Inf} continue
+      set parent [dict get $parents $net]
+      set whole [expr {$target - $time >= $pad_threshold}]
+      set parent_early [expr {$parent ne "" && $parent ni $fixed_nets && $target - [dict get $latest $parent] >= $pad_threshold}]
+      if {$parent_early} continue
+      set loads [lmap iterm [[$block findNet $net] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      if {$whole} {
+        incr padded [pad_loads $net $loads]
+      } elseif {[dict get $direct $net] != -Inf && $target - [dict get $direct $net] >= $pad_threshold} {
+        # Registers straight on a net whose other loads lead deeper get a buffer of their own.
+        set sinks [lmap iterm $loads {expr {[cell_kind [$iterm getInst]] eq "sink" ? $iterm : [continue]}}]
+        incr padded [pad_loads $net $sinks]
+      }
+    }
+    incr pad_count $padded
+    if {!$padded} break
+    estimate_parasitics -placement
+    lassign [branch_arrivals [dict get $roots $clock]] parents latest direct arrivals
+  }
+  set times [lmap item $arrivals {lindex $item 1}]
+  puts [format "cts: %s padded in %d rounds, sinks %.1f to %.1f ps against %.1f ps" $clock $round \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+}
+puts "cts: $pad_count padding buffers"
+
+# Delay the test input of the clock mux to match the divider
+# In shift the control registers take clk through the mux's test input, which skips the
+# divider's clock-to-output. Buffers on that input keep them in line with the core registers,
+# so that chains crossing between the two sets of registers keep their hold margin.
+set test_pin [$mux findITerm A1]
+set function_pin [$mux findITerm B1]
+for {set stage 0} {$stage < 12} {incr stage} {
+  estimate_parasitics -placement
+  set lag [expr {[get_property [get_pins [$function_pin getName]] arrival_max_rise] - \
+    [get_property [get_pins [$test_pin getName]] arrival_max_rise]}]
+  if {$lag < $pad_threshold} break
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [[$test_pin getNet] getName] \
+    -load_pins [get_pins [$test_pin getName]] -location [lmap value [lrange [$test_pin getAvgXY] 1 2] {microns $value}] \
+    -buffer_name clk_test_delay -net_name clk_test_delay
+}
+puts [format "cts: %d buffers on the test clock input, %.1f ps behind the divider" $stage $lag]
+detailed_placement
+estimate_parasitics -placement
+
+# Report the tree and save it
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+write_db $build_dir/4_tree.odb
+puts "cts: wrote $build_dir/4_tree.odb"

@@ -1,0 +1,164 @@
+# Timing repair after the clock tree of wenc
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Choose the mode
+# The functional pass repairs the tree's database. The shift pass follows it and repairs only
+# the hold misses that scan shift adds, because the chains cross between clk_core and the
+# control registers, which the test mux clocks straight from clk in that mode.
+if {[info exists ::env(REPAIR_MODE)]} {
+  set mode $::env(REPAIR_MODE)
+} else {
+  set mode func
+}
+switch $mode {
+  func {
+    set input_db $build_dir/4_tree.odb
+    set mode_sdc $func_sdc
+  }
+  shift {
+    set input_db $build_dir/4_cts.odb
+    set mode_sdc $project_dir/constraints/wenc_shift.sdc
+  }
+  default {
+    error "cts_repair: REPAIR_MODE must be func or shift, not $mode"
+  }
+}
+
+# Read the tree at the slow and fast corners
+# The SRAM views are typical only, so the same view serves both corners.
+define_corners slow fast
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $input_db
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Constrain the mode on the built tree
+# The port delays follow the mean arrival of the tree once clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report timing at each corner
+set reports $build_dir/reports
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::worst_slack_scene $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    set setup_tns [sta::total_negative_slack_scene_cmd $scene max]
+    set hold_tns [sta::total_negative_slack_scene_cmd $scene min]
+    puts [format "cts_repair: %s %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+      $::mode $label $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns] \
+      [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_tns]]
+  }
+}
+report_corners "before repair"
+
+# List the control registers, which clk_ctrl clocks in the functional mode
+set control_registers {}
+if {$mode eq "func"} {
+  foreach cell [all_registers -clock clk_ctrl -cells] {
+    dict set control_registers [get_full_name $cell] 1
+  }
+}
+
+# Repair slew, capacitance, fanout and setup in the functional mode
+# The 20 ps margin covers the step from placement estimates to routed parasitics.
+if {$mode eq "func"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 20
+  report_corners "after setup repair"
+}
+
+# Free the delay cells for hold repair
+# The kit's HB1xp67 to HB4xp67 are barred with the other xp cells, but they give more delay for
+# their area than BUFx2. With them the functional pass needed 3,815 new cells instead of 7,960.
+unset_dont_use [get_lib_cells */HB*]
+
+# Repair hold at both corners and keep the names of the new cells
+# The SRAM pins need about 50 ps of hold, so the margin is kept small to hold the buffer count
+# down. The list lets the clock report find the hold buffers.
+set block [ord::get_db_block]
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin 15
+
+# Mend the endpoints that hold repair leaves
+# repair_timing stops with RSZ-0064 on a few endpoints, such as the scan input behind the
+# divider, whose output net is kept untouched. A delay cell straight before each such pin
+# mends them, one round at a time, where setup leaves room for it. At the fast corner only
+# paths within one clock count, because with both corners loaded clk_ctrl takes the slow
+# latency up to its divider there, which shows hold misses between the clocks that a session
+# of the fast corner alone does not.
+# One round only: a second find_timing_paths after insert_buffer crashed OpenSTA (signal 11 in
+# Path::vertex), so what one round leaves is reported and mended by the ECO stage.
+for {set round 1} {$round <= 1} {incr round} {
+  set endpoints {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      set start [get_property $path startpoint]
+      if {[get_property $pin is_port] || [get_property $pin slack_max] < 100} continue
+      if {$corner eq "fast"} {
+        if {[get_property $start is_port]} continue
+        set start_control [dict exists $control_registers [regsub {/[^/]*$} [get_full_name $start] {}]]
+        set end_control [dict exists $control_registers [regsub {/[^/]*$} [get_full_name $pin] {}]]
+        if {$start_control != $end_control} continue
+      }
+      dict set endpoints [get_full_name $pin] 1
+    }
+  }
+  if {![dict size $endpoints]} break
+  foreach name [dict keys $endpoints] {
+    set net [get_nets -of_objects [get_pins $name]]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name $net] -load_pins [get_pins $name] \
+      -buffer_name hold_mend -net_name hold_mend
+  }
+  estimate_parasitics -placement
+  puts "cts_repair: $mode round $round put delay cells before [dict size $endpoints] endpoints"
+}
+
+# Write the list of new cells
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    lappend hold_cells [$inst getName]
+  }
+}
+set hold_list [open $reports/4_cts_hold_cells.txt [expr {$mode eq "func" ? "w" : "a"}]]
+if {[llength $hold_cells]} {
+  puts $hold_list [join $hold_cells \n]
+}
+close $hold_list
+puts "cts_repair: $mode [llength $hold_cells] cells from hold repair, listed in $reports/4_cts_hold_cells.txt"
+
+# Legalize and report
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after repair"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/4_cts_${mode}_setup.rpt
+report_checks -path_delay min -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/4_cts_${mode}_hold_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/4_cts_${mode}_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_${mode}_drv.rpt
+
+# Save the database
+write_db $build_dir/4_cts.odb
+puts "cts_repair: wrote $build_dir/4_cts.odb"
