@@ -19,7 +19,7 @@ RTL := rtl/wenc_pkg.sv $(filter-out rtl/wenc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
-  fourstate scan-shift cell-mix power-ratio cts clock-report
+  fourstate scan-shift cell-mix power-ratio cts clock-report route finish eco views signoff
 
 # model and testbench
 cases:
@@ -93,6 +93,45 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.sha
 clock-report: $(BUILD)/4_cts.odb
 	REPORT_DB=$(BUILD)/4_cts.odb $(OPENROAD) flow/clock_report.tcl
 	REPORT_DB=$(BUILD)/4_cts.odb CLOCK_CORNER=typical $(OPENROAD) flow/clock_report.tcl
+
+# global and detailed routing
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/route.sha: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/settings.tcl flow/corners.tcl flow/global_route.tcl flow/route.tcl \
+	  constraints/wenc_flow.sdc
+
+$(BUILD)/5_route.odb: $(BUILD)/route.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+
+# fill, final database, netlist and GDS
+finish: $(BUILD)/final.gds
+
+$(BUILD)/finish.sha: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_route.odb flow/settings.tcl flow/finish.tcl flow/gds.py flow/layout_image.py
+
+$(BUILD)/final.gds: $(BUILD)/finish.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_finish.log
+
+# scripted ECO on the routed database; with nothing to mend it copies the database unchanged
+eco: $(BUILD)/final.gds
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log
+
+# hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC per mode, GDS
+views: $(BUILD)/final.gds
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
+
+# the whole sign-off and the project's own scripts on the final database
+signoff: $(BUILD)/final.gds
+	signoff run signoff/wenc.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log
+	$(MAKE) fourstate
+	$(MAKE) scan-shift CHECK_DB=$(BUILD)/final.odb
+	$(MAKE) cell-mix CHECK_DB=$(BUILD)/final.odb
+	$(MAKE) power-ratio CHECK_DB=$(BUILD)/final.odb
+	REPORT_DB=$(BUILD)/final.odb $(OPENROAD) flow/clock_report.tcl
 
 # checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb

@@ -76,8 +76,8 @@ First review
        branches are balanced against the flops that drive the macros.
      - Run ``generator`` (load and read back with the engine idle); run
        ``idle`` (a full frame drains after the stream pauses); the clock
-       report gives the hold-buffer share (open until the clock tree is
-       built).
+       report gives the hold-buffer share, 6.4% at placement estimates
+       (run 05).
    * - R6
      - Flops sit behind 0, 1 or 2 gate stages. An ICG at SS takes 42 to 71
        ps, so two stages put a flop 84 to 142 ps deeper than one, against 80
@@ -85,10 +85,11 @@ First review
      - serious
      - Only the trunk above the root gates is built by hand; the tree builder
        balances below; shallow branches are padded with
-       ``insert_buffer -load_pins`` to one target per domain (300 ps core, 360
-       ps control).
-     - The clock report from the routed database (open until the clock tree
-       is built).
+       ``insert_buffer -load_pins`` to one target per domain, the arrival of
+       its deepest sink.
+     - ``make clock-report``: at placement estimates 36.8 ps of skew in
+       ``clk_core`` and 8.0 ps in ``clk_ctrl`` (run 05); the routed database's
+       report is still open.
    * - R7
      - 40 + 6,912 bits is 217.25 words of 32 bits, so the header cannot pass
        through the rate-32/33 coder.
@@ -102,13 +103,14 @@ First review
      - minor
      - ``clk_ctrl`` is created on the output of the test bypass mux, in mode
        ``func`` only.
-     - The clock tree stage building both domains (open until then).
+     - The clock tree stage builds both domains (run 05).
    * - R9
      - With LVT clock cells and two gate stages, the insertion from the south
        middle to sinks 250 um away is about 345 ps, against 350 ps.
      - minor
      - Clock buffers and the root gates may use SLVT and are sized ICGx4.
-     - The clock report (open until the clock tree is built).
+     - ``make clock-report``: 344.7 ps of insertion at placement estimates
+       (run 05); the routed figure is still open.
 
 Second review
 -------------

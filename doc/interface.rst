@@ -56,16 +56,16 @@ output port.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-========================  ================  =======================================
-ports                     clock             budget outside the block
-========================  ================  =======================================
-``s_axis_*``              ``clk_core``      410 ps in and out
-``m_axis_*``              ``clk_core``      360 ps in and out
-``s_axil_*``              ``clk_ctrl``      900 ps in and out
-``irq``                   ``clk_ctrl``      half period
-``rst_n``, ``ctrl_phase``,  ``clk_core``    half period
-scan and test ports
-========================  ================  =======================================
+==================================  ================  ===========================
+ports                               clock             budget outside the block
+==================================  ================  ===========================
+``s_axis_*``                        ``clk_core``      410 ps in and out
+``m_axis_*``                        ``clk_core``      360 ps in and out
+``s_axil_*``                        ``clk_ctrl``      900 ps in and out
+``irq``                             ``clk_ctrl``      half period
+``rst_n``, ``ctrl_phase``, scan     ``clk_core``      half period
+and test ports
+==================================  ================  ===========================
 
 The AXI4-Lite port is on the divided clock, which does not leave the block. A
 master on the core clock drives its AXI4-Lite outputs after the core edges at
@@ -139,15 +139,15 @@ not change them.
 Interrupts
 ~~~~~~~~~~
 
-========  =============  ==========================================================
-bit       name           set when
-========  =============  ==========================================================
-0         ``SHORT``      a codeword ended early on ``tlast``
-1         ``LONG``       beat 108 of a codeword came without ``tlast``
-2         ``SET_START``  ``DS_NEXT`` was copied into ``DS_CURRENT`` at a set's first
-                         beat
-3         ``FRAME_SENT`` the last beat of a frame left on ``m_axis``
-========  =============  ==========================================================
+========  ==============  ==========================================================
+bit       name            set when
+========  ==============  ==========================================================
+0         ``SHORT``       a codeword ended early on ``tlast``
+1         ``LONG``        beat 108 of a codeword came without ``tlast``
+2         ``SET_START``   ``DS_NEXT`` was copied into ``DS_CURRENT`` at a set's first
+                          beat
+3         ``FRAME_SENT``  the last beat of a frame left on ``m_axis``
+========  ==============  ==========================================================
 
 ``irq`` is high while any bit set in ``IRQ_STATUS`` is also set in
 ``IRQ_ENABLE``. An event in the core is held until the next ``clk_ctrl`` edge,
@@ -211,24 +211,26 @@ Where requests meet:
 Reset behaviour
 ---------------
 
-=====================  ============================================================
-reset                  what is seen
-=====================  ============================================================
-``rst_n`` low          ``s_axis_tready`` low from the cycle after ``rst_n`` is
-                       first sampled low (a beat taken at that edge is lost with
-                       the datapath), ``m_axis_tvalid`` low one cycle later;
-                       ``ctrl_phase`` low from the cycle after that first edge;
-                       ``clk_ctrl`` stops, so the AXI4-Lite outputs hold; frames
-                       and core counters are cleared
-``rst_n`` released     ``ctrl_phase`` rises in the first cycle after the release;
-                       the datapath starts after the first ``clk_ctrl`` edge, with
-                       a new data set at index 0 if ``ENABLE`` is set
-``s_axil_aresetn`` low registers to reset values, ``irq`` low, ``awready``,
-                       ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low; the
-                       datapath completes its codeword in progress and drains
-both at power-on       release ``rst_n`` first, keep ``s_axil_aresetn`` low for at
-                       least two ``clk_ctrl`` edges after it
-=====================  ============================================================
+=========================  ========================================================
+reset                      what is seen
+=========================  ========================================================
+``rst_n`` low              ``s_axis_tready`` low from the cycle after ``rst_n`` is
+                           first sampled low (a beat taken at that edge is lost
+                           with the datapath), ``m_axis_tvalid`` low one cycle
+                           later; ``ctrl_phase`` low from the cycle after that
+                           first edge; ``clk_ctrl`` stops, so the AXI4-Lite
+                           outputs hold; frames and core counters are cleared
+``rst_n`` released         ``ctrl_phase`` rises in the first cycle after the
+                           release; the datapath starts after the first
+                           ``clk_ctrl`` edge, with a new data set at index 0 if
+                           ``ENABLE`` is set
+``s_axil_aresetn`` low     registers to reset values, ``irq`` low, ``awready``,
+                           ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low;
+                           the datapath completes its codeword in progress and
+                           drains
+both at power-on           release ``rst_n`` first, keep ``s_axil_aresetn`` low
+                           for at least two ``clk_ctrl`` edges after it
+=========================  ========================================================
 
 An access in the first ``clk_ctrl`` cycle after a reset ends is served
 normally.

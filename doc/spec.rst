@@ -17,22 +17,22 @@ document is right and the model has a bug.
 Sizes
 -----
 
-=================================  ==========  ==============================
-quantity                           value       derivation
-=================================  ==========  ==============================
-user bytes per codeword            864         108 beats of 8 bytes
+=================================  ===========  ==============================
+quantity                           value        derivation
+=================================  ===========  ==============================
+user bytes per codeword            864          108 beats of 8 bytes
 user words (32 bits)               216
-coded user words (33 bits)         216         7,128 bits
-header                             40 bits     not run-length coded
-information bits                   7,168       40 + 7,128, 28 blocks of 256
-parity bits                        1,024       4 blocks of 256
-coded parity bits                  1,088       64 words of 16 bits, each 17
-codeword image on tape             8,256 bits  7,168 + 1,088
-frame                              8 codewords 66,048 bits
-output beats per frame             1,032       8,256 / 8 per codeword
-frame SRAM words per codeword      243         8,262 bits, 6 spare
-generator rows                     112         28 x 4 circulants of 256 bits
-=================================  ==========  ==============================
+coded user words (33 bits)         216          7,128 bits
+header                             40 bits      not run-length coded
+information bits                   7,168        40 + 7,128, 28 blocks of 256
+parity bits                        1,024        4 blocks of 256
+coded parity bits                  1,088        64 words of 16 bits, each 17
+codeword image on tape             8,256 bits   7,168 + 1,088
+frame                              8 codewords  66,048 bits
+output beats per frame             1,032        8,256 / 8 per codeword
+frame SRAM words per codeword      243          8,262 bits, 6 spare
+generator rows                     112          28 x 4 circulants of 256 bits
+=================================  ===========  ==============================
 
 The sizing parameter ``INFO_BITS_PER_CYCLE`` (K below) in ``wenc_pkg`` is the
 number of information bits that the parity engine absorbs in one cycle. It may
@@ -423,14 +423,14 @@ the divided clock. The testbench checks this order.
 Modes
 -----
 
-=========  ============  ==========  =========================================
+=========  =============  ===========  ========================================
 mode       ``test_mode``  ``scan_en``  what runs
-=========  ============  ==========  =========================================
-``func``   0             0           normal operation
-``shift``  1             1           scan shift at 100 MHz, every clock gate
-                                     open through its test enable, the
-                                     ``clk_ctrl`` registers on ``clk``
-=========  ============  ==========  =========================================
+=========  =============  ===========  ========================================
+``func``   0              0            normal operation
+``shift``  1              1            scan shift at 100 MHz, every clock gate
+                                       open through its test enable, the
+                                       ``clk_ctrl`` registers on ``clk``
+=========  =============  ===========  ========================================
 
 The block has full scan, in 16 chains of at most 500 flops, stitched by
 placement. Chains never end on a synchronizer's first stage (the design has
@@ -470,18 +470,28 @@ Clock tree
 ~~~~~~~~~~
 
 Only the trunk from the ``clk`` pin at the south middle to the gates near the
-root is built by hand, on M5 and M6 with a double-width, double-spacing rule.
-Below the gates the tree builder balances each branch. SRAM clock pins are
-taken off before the tree is built and hung on their gate's register tree
-afterwards, so that macro and flop arrivals match. Shallower branches are then
-padded with ``insert_buffer -load_pins`` to one latency target per domain:
+root is built by hand, on M5 and M6 with a double-width, double-spacing rule:
+a root buffer at the pin, a hub level with the three deepest root gates
+(engine, parity, read), which hang on it directly, and three tap buffers for
+the other gates and the always-on sinks. Every clock gate is first moved to
+the centre of its sinks, register gates before root gates. Below the gates
+the tree builder balances each branch. SRAM clock pins are taken off before
+the tree is built and hung on their gate's register tree afterwards, so that
+macro and flop arrivals match. Shallower branches are then padded with
+``insert_buffer -load_pins`` to one latency target per domain, the arrival
+of its deepest sink:
 
-===============  ==========  =============  ==========
-domain           target      insertion max  skew max
-===============  ==========  =============  ==========
-``clk_core``     300 ps      350 ps         80 ps
-``clk_ctrl``     360 ps      420 ps         80 ps
-===============  ==========  =============  ==========
+===============  ==================  =============  ==========
+domain           target              insertion max  skew max
+===============  ==================  =============  ==========
+``clk_core``     deepest, ~335 ps    350 ps         80 ps
+``clk_ctrl``     deepest, ~365 ps    420 ps         80 ps
+===============  ==================  =============  ==========
+
+The deepest ``clk_core`` branch is the engine's: about 75 um of trunk, the
+root gate, two tree levels, a register gate from synthesis and four levels to
+about 2,100 registers. Lower targets (300 ps and 360 ps were planned) would
+need fewer levels on those branches.
 
 Clock buffers and the gates near the root may use SLVT.
 

@@ -104,6 +104,39 @@ if {[llength $root_gates] != 7} {
   error "cts: expected 7 root gates on clk, found [llength $root_gates]"
 }
 
+# Move every clock gate to the centre of its sinks
+# The placer leaves a gate near the logic of its enable: the engine's register gates sat 30 um
+# north of the registers that they clock, and the root gates near the control unit, so every
+# branch began far from its loads. Register gates move first, so that the root gates then
+# follow their moved sinks.
+proc move_to_sinks {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[gate_output $inst] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} return
+  set master [$inst getMaster]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+}
+set register_gates {}
+foreach net $gate_nets {
+  set inst [[$net getFirstOutput] getInst]
+  if {$inst ni $root_gates} {
+    lappend register_gates $inst
+  }
+}
+foreach inst [concat $register_gates $root_gates] {
+  move_to_sinks $inst
+}
+detailed_placement
+puts "cts: moved [llength $register_gates] register gates and [llength $root_gates] root gates to their sinks"
+
 # Take the macro clock pins off branches that also clock registers
 # The tree builder puts macros on a tree of their own, which clocks them well ahead of the
 # registers beside them. They are hung on their own gate's register tree once that is built.
@@ -179,7 +212,9 @@ foreach {group iterms} $groups {
 }
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set hub_y [expr {[tcl::mathop::+ {*}$tap_ys] / [llength $tap_ys]}]
+# Put the hub level with the deep gates that hang on it, which keeps the trunk to them short.
+set hub_ys [lmap iterm $hub_gates {microns [lindex [$iterm getAvgXY] 2]}]
+set hub_y [expr {[tcl::mathop::+ {*}$hub_ys] / [llength $hub_ys]}]
 set hub [get_full_name [insert_buffer -buffer_cell $trunk_buffer -net [$clk_net getName] \
   -load_pins [concat [lmap name $tap_buffers {get_pins $name/A}] [lmap iterm $hub_gates {get_pins [$iterm getName]}]] \
   -location [list $pin_x $hub_y] -buffer_name clk_hub -net_name clk_hub]]

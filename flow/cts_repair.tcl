@@ -96,40 +96,13 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin 15
 
-# Mend the endpoints that hold repair leaves
+# Leave the endpoints that hold repair cannot reach to the ECO stage
 # repair_timing stops with RSZ-0064 on a few endpoints, such as the scan input behind the
-# divider, whose output net is kept untouched. A delay cell straight before each such pin
-# mends them, one round at a time, where setup leaves room for it. At the fast corner only
-# paths within one clock count, because with both corners loaded clk_ctrl takes the slow
-# latency up to its divider there, which shows hold misses between the clocks that a session
-# of the fast corner alone does not.
-# One round only: a second find_timing_paths after insert_buffer crashed OpenSTA (signal 11 in
-# Path::vertex), so what one round leaves is reported and mended by the ECO stage.
-for {set round 1} {$round <= 1} {incr round} {
-  set endpoints {}
-  foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-      set pin [get_property $path endpoint]
-      set start [get_property $path startpoint]
-      if {[get_property $pin is_port] || [get_property $pin slack_max] < 100} continue
-      if {$corner eq "fast"} {
-        if {[get_property $start is_port]} continue
-        set start_control [dict exists $control_registers [regsub {/[^/]*$} [get_full_name $start] {}]]
-        set end_control [dict exists $control_registers [regsub {/[^/]*$} [get_full_name $pin] {}]]
-        if {$start_control != $end_control} continue
-      }
-      dict set endpoints [get_full_name $pin] 1
-    }
-  }
-  if {![dict size $endpoints]} break
-  foreach name [dict keys $endpoints] {
-    set net [get_nets -of_objects [get_pins $name]]
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name $net] -load_pins [get_pins $name] \
-      -buffer_name hold_mend -net_name hold_mend
-  }
-  estimate_parasitics -placement
-  puts "cts_repair: $mode round $round put delay cells before [dict size $endpoints] endpoints"
-}
+# divider, whose output net is kept untouched, and paths between the clocks that look worse here
+# than in a session of one corner, because with both corners loaded clk_ctrl takes the slow
+# latency up to its divider at the fast corner too. A loop that mended them with delay cells
+# crashed OpenSTA (signal 11 in Path::vertex, from get_property on a path after repair), so the
+# ECO stage, which times one corner at a time on extracted parasitics, mends what is real.
 
 # Write the list of new cells
 set hold_cells {}

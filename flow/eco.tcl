@@ -46,15 +46,23 @@ if {[dict size $spef_files] == 0} {
 # Read the routed design
 read_corners {slow fast}
 read_db $eco_input
+# Time the functional mode as sign-off does. The flow constraints leave test_mode free, so they
+# show scan-in paths into the control registers against the divided clock, which never run, and
+# repair_timing would pad them.
+if {[info exists ::env(ECO_SDC)]} {
+  set eco_sdc [file normalize $::env(ECO_SDC)]
+} else {
+  set eco_sdc $func_sdc
+}
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_sdc $eco_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {corner spef} $spef_files {
   read_spef -corner $corner $spef
 }
-puts "eco: read $eco_input"
+puts "eco: read $eco_input under $eco_sdc"
 set worst [report_corner_slack eco_before]
 
 # Stop here when there is nothing to do
@@ -69,16 +77,16 @@ if {![info exists ::env(ECO_EDITS)] && $worst >= 0} {
   exit
 }
 
+# Remove the fillers and open an incremental route
+remove_fillers
+global_route -start_incremental
+
 # Record every instance's master
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-
-# Remove the fillers and open an incremental route
-remove_fillers
-global_route -start_incremental
 
 # Apply the listed edits, or repair timing
 if {[info exists ::env(ECO_EDITS)]} {
@@ -141,7 +149,7 @@ puts "eco: [dict size $touched] nets to reroute"
 
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/eco_grt_congestion.rpt
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 set markers 0
 if {[file exists $reports/eco_route_drc.rpt]} {
   set report [open $reports/eco_route_drc.rpt]
@@ -152,8 +160,10 @@ puts "eco: $markers routing markers after the incremental route"
 
 # Fill again and connect the supplies
 set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_masters ${name}_ASAP7_75t_L
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_masters
 check_placement -verbose

@@ -13,11 +13,13 @@ read_db $finish_input
 puts "finish: read $finish_input"
 
 # Fill every row, decap first
-# The filler cells keep the taps' LVT flavour. They have no Liberty view, so they add nothing
-# to timing or power.
+# Each gap takes the flavour of its neighbours, so fillers of all three are offered. They have
+# no Liberty view and add nothing to timing or power.
 set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_masters ${name}_ASAP7_75t_L
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_masters
 check_placement -verbose

@@ -10,6 +10,7 @@ read_db $build_dir/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} {
   error "route: $build_dir/5_1_grt.odb holds no global routes"
 }
@@ -18,7 +19,7 @@ if {![grt::have_routes]} {
 set reports $build_dir/reports
 set start [clock seconds]
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -verbose 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 check_antennas -report_file $reports/5_route_antennas.rpt
 

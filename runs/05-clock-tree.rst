@@ -23,53 +23,56 @@ padded with ``insert_buffer -load_pins`` to the deepest sink of each domain.
 Figures
 -------
 
-::
+The first tree put the hub at the mean height of the tap buffers, y = 101 um,
+because the always-on sinks near the control unit pull the taps north, and
+left every clock gate where the placer had put it, near the logic of its
+enable. The engine's register gates sat about 30 um north of the registers
+that they clock. The deepest branch (pin, root buffer, about 100 um of trunk
+to the hub, the engine's root gate, two tree levels, a register gate, four
+more levels to some 2,100 registers) landed at 356.2 ps::
 
     clock_report: clk_core insertion at flops           356.2 ps  limit  350.0 ps  FAIL
-    clock_report: clk_core skew at flops                 31.4 ps  limit   80.0 ps  PASS
-    clock_report: clk_core insertion at macros          344.5 ps  limit  350.0 ps  PASS
-    clock_report: clk_core macros off the flop mean       5.9 ps  limit   80.0 ps  PASS
-    clock_report: clk_ctrl insertion at flops           360.1 ps  limit  420.0 ps  PASS
-    clock_report: clk_ctrl skew at flops                  8.0 ps  limit   80.0 ps  PASS
-    clock_report: hold-buffer share of cell area          7.1 %   limit   10.0 %  PASS
 
-=========================  ==============  ==============  ==============
-timing after repair        setup WNS, SS   hold WNS, SS    hold WNS, FF
-=========================  ==============  ==============  ==============
-func                       +4.2 ps         +15.2 ps        -66.8 ps
-shift                      +4,059.6 ps     +42.3 ps        +15.5 ps
-=========================  ==============  ==============  ==============
+The fix moves every register gate to the centre of its registers and then
+every root gate to the centre of its moved sinks, and puts the hub level with
+the three deep gates that hang on it (y = 76.7 um). Moving the gates alone,
+with the hub left at the taps' height, made it worse (359.5 ps at the tree
+stage, func setup -2.4 ps), because the gates then sat further from the hub;
+the two changes only help together.
 
-These come from the repair session, which loads both corners at once. Its
-fast-corner hold figure in func is not trusted: with both corners loaded,
-``clk_ctrl`` takes the slow corner's latency up to its divider, and the two
-worst paths (the divider into ``u_input_coder.step[6]`` and a scan input of
-a control register) are exactly such paths between the clocks. A session of
-the fast corner alone passed them on an earlier netlist of the same RTL; the
-whole sign-off, which times one corner at a time, has not run yet.
+=====================================  ==============  ===============
+figure (slow corner)                   first tree      gates and hub
+=====================================  ==============  ===============
+deepest sink at the tree stage         351.6 ps        334.8 ps
+``clk_core`` insertion at flops        324.8 to 356.2  308.0 to 344.7
+``clk_core`` skew at flops             31.4 ps         36.8 ps
+``clk_core`` insertion at macros       344.5 ps        334.4 ps
+``clk_ctrl`` insertion at flops        352.1 to 360.1  355.4 to 363.4
+``clk_ctrl`` skew at flops             8.0 ps          8.0 ps
+hold cells, share of cell area         4,119, 7.1%     3,694, 6.4%
+func setup WNS at SS after repair      +4.2 ps         +2.6 ps
+func hold WNS at SS after repair       +15.2 ps        +15.5 ps
+shift hold WNS at SS / FF              +42.3 / +15.5   +42.3 / +15.4
+=====================================  ==============  ===============
 
-Hold repair added 4,119 cells (the kit's HB delay cells are freed for it,
-since they give more delay per area than BUFx2), 7.1% of the standard-cell
-area.
+The limits are 350 ps of insertion in ``clk_core``, 420 ps in ``clk_ctrl``,
+80 ps of skew and 10% of cell area for hold buffers; every figure now passes
+at placement estimates, with 5.3 ps of insertion margin that routing may
+take.
 
-Diagnosis of the insertion delay
---------------------------------
+The repair session loads both corners at once, and its fast-corner hold in
+func (-78.0 ps) is not trusted: with both corners loaded, ``clk_ctrl`` takes
+the slow corner's latency up to its divider, and the worst paths (the
+divider into ``u_input_coder.step[6]``, scan inputs of control registers)
+are exactly such paths between the clocks. A session of the fast corner
+alone passed them on an earlier netlist of the same RTL; the sign-off, which
+times one corner at a time, has not run yet.
 
-The deepest branch is the engine: pin, root buffer, about 100 um of trunk to
-the hub (about 90 ps), the engine's root gate, two levels of tree, a
-register gate from synthesis, and four more levels to some 2,100 registers.
-It lands at 356.2 ps against 350 ps. The latency targets of the
-specification (300 ps in ``clk_core``, 360 ps in ``clk_ctrl``) cannot be
-reached with this structure, so padding aims at the deepest sink of each
-domain instead.
+The repair script first mended the endpoints that hold repair left with a
+delay cell each. That loop crashed OpenSTA twice (signal 11 in
+``sta::Path::vertex`` from ``get_property`` on a path after repair), once in
+its first round, so it was removed and the ECO stage mends what is real.
 
-One fix was tried and reverted: moving every clock gate to the centre of its
-sinks before the tree is built (the engine's register gates sit about 30 um
-north of their registers, near their enable logic). The deepest sink moved
-from 351.6 ps to 359.5 ps at the tree stage and func setup fell to -2.4 ps,
-because the gates then sat further from the hub.
-
-The next fixes are a shorter trunk (the hub sits at y = 101 um, pulled north
-by the always-on sinks near the control unit, while the engine is centred at
-y = 69 um) and fewer levels on the 512-register branches of the
-accumulator, which are now driven by one ICGx1 each.
+The latency targets of the specification (300 ps in ``clk_core``, 360 ps in
+``clk_ctrl``) cannot be reached with this structure, so padding aims at the
+deepest sink of each domain instead.

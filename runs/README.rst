@@ -2,14 +2,19 @@ Runs
 ====
 
 One row a run that decided something; the record beside it gives the
-diagnosis. WNS and TNS are setup at SS under the func SDC, hold at SS and FF.
+diagnosis. WNS and TNS are setup at SS under the func SDC; hold is in func at the
+corner named. Run 05 is at placement estimates and run 06 at global-route
+estimates, on a scratch clock tree of the previous netlist.
 
-====  ==================  ===========  =======  ====  ========  ====  ==========  ================
-run   stage reached       WNS (ps)     TNS      hold  overflow  DRC   cell area   record
-====  ==================  ===========  =======  ====  ========  ====  ==========  ================
-01    synthesis, K=4/8/16 n/a          n/a      n/a   n/a       n/a   4,884 um2   01-synthesis-size
-02    global route        +108.9       0        n/a   0         n/a   5,297 um2   02-placement-routability
-03    placement           +66.3        0        n/a   n/a       n/a   5,264 um2   03-trial-placement
-====  ==================  ===========  =======  ====  ========  ====  ==========  ================
+====  ===================  ========  ====  ===========  ========  =====  =========  ========================
+run   stage reached        WNS (ps)  TNS   hold (ps)    overflow  DRC    cell um2   record
+====  ===================  ========  ====  ===========  ========  =====  =========  ========================
+01    synthesis, K=4/8/16  n/a       n/a   n/a          n/a       n/a    4,884      01-synthesis-size
+02    global route         +108.9    0     n/a          0         n/a    5,297      02-placement-routability
+03    placement            +66.3     0     n/a          n/a       n/a    5,264      03-trial-placement
+04    bench, mutants       n/a       n/a   n/a          n/a       n/a    n/a        04-bench-mutants
+05    clock tree           +2.6      0     +15.5 SS     n/a       n/a    5,927      05-clock-tree
+06    detailed route       -170.7    n/a   -460.7 FF    0         6,947  n/a        06-first-route
+====  ===================  ========  ====  ===========  ========  =====  =========  ========================
 
 Cell area is standard cells after the stage, macros (9,113 um2) aside.
