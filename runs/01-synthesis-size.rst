@@ -1,6 +1,9 @@
 Synthesis size and the choice of K
 ==================================
 
+The K = 4 and K = 16 counts were made from the RTL of commit 77c3919, the
+K = 8 count of 38,529 cells from commit 00f78c1.
+
 The first synthesis of the full RTL was run at each legal value of
 ``INFO_BITS_PER_CYCLE`` with ``flow/synth.tcl`` (Yosys with read_slang, clock
 gates inferred with ``ICGx1``, ABC mapped at WC against the period, SLVT kept

@@ -1,6 +1,9 @@
 Global placement without routability mode
 =========================================
 
+Made from the RTL of commit 77c3919 with the placement scripts of commit
+d6840bb.
+
 The first placement ran ``global_placement`` in routability-driven mode. Its
 congestion estimate read 1.56 in the worst 0.5% of tiles, the placer inflated
 cells, and it then diverged and fell back to a snapshot::

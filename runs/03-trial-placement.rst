@@ -1,6 +1,8 @@
 Trial placement at full size
 ============================
 
+Made from commit 00f78c1.
+
 The full RTL at K = 8 was synthesized and taken through the project's
 floorplan, scan and placement stages with ``make place`` (four threads). This
 run decides that the architecture meets the clock at placement, so work can

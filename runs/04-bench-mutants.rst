@@ -1,6 +1,9 @@
 Mutants and coverage of the testbench
 =====================================
 
+The first run was made from commit 00f78c1 and the second from commit
+f68a1d6.
+
 ``signoff run signoff/wenc.toml --only lock,design,bench,coverage,mutants``
 passed on the first full RTL, with five survivors. Two were answered with
 better tests and three remain.

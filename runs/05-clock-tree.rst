@@ -1,6 +1,9 @@
 Clock tree at placement estimates
 =================================
 
+The first tree was made from commit acbc27c and the final one from commit
+5e57c84 (``make cts`` on the placement of run 03).
+
 ``make cts`` built the tree on the placed database of run 03 with
 ``flow/cts.tcl`` and repaired it in both modes with ``flow/cts_repair.tcl``;
 ``make clock-report`` then measured it with ``flow/clock_report.tcl``. All
@@ -61,12 +64,24 @@ at placement estimates, with 5.3 ps of insertion margin that routing may
 take.
 
 The repair session loads both corners at once, and its fast-corner hold in
-func (-78.0 ps) is not trusted: with both corners loaded, ``clk_ctrl`` takes
-the slow corner's latency up to its divider, and the worst paths (the
-divider into ``u_input_coder.step[6]``, scan inputs of control registers)
-are exactly such paths between the clocks. A session of the fast corner
-alone passed them on an earlier netlist of the same RTL; the sign-off, which
-times one corner at a time, has not run yet.
+func (-78.0 ps) is not the real figure: with both corners loaded,
+``clk_ctrl`` takes the slow corner's latency up to its divider, and the worst
+paths (the divider into ``u_input_coder.step[6]``, scan inputs of control
+registers) are exactly such paths between the clocks. A session with the fast
+corner alone (FF views only, the func SDC, placement parasitics) passes those
+paths but shows a real miss that the two-corner figure hid::
+
+    worst slack min -30.6
+    tns min -394.3
+    u_parity_engine.generator[908]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  296.54  265.93  -30.61 (VIOLATED)
+    u_parity_coder.snapshot[904]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  307.40  284.03  -23.37 (VIOLATED)
+    u_control.gen_wdata[74]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  228.19  243.35   15.16 (MET)
+
+The misses are scan-chain hops within ``clk_core`` at FF. Hold repair in the
+two-corner session stopped with RSZ-0064 on the false paths between the
+clocks before it reached them. The next repair must time hold at the fast
+corner in a session of its own, or keep the two clocks' hold paths out of
+the repair session, and the ECO stage must mend what is left.
 
 The repair script first mended the endpoints that hold repair left with a
 delay cell each. That loop crashed OpenSTA twice (signal 11 in

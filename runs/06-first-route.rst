@@ -1,6 +1,9 @@
 First routing attempt
 =====================
 
+Made with working copies of the routing scripts, whose later fixes went into
+commit 5e57c84, on a clock tree of the netlist of commit 77c3919.
+
 The routing stages (``flow/global_route.tcl``, ``flow/route.tcl``) were run
 on a clock-tree database of the previous netlist, in a scratch build with
 four threads. Detailed routing did not finish, so no routed database, routed

@@ -7,8 +7,8 @@ information and 4 parity block columns of 256 x 256 circulants), codes the
 parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
 with 18 SRAM macros and about 38,500 standard cells at synthesis. It is **not
-signed off yet**: the design has been taken through placement, and the clock
-tree, routing and the full sign-off run are still open.
+signed off yet**: the design has been taken through placement and the clock
+tree, and routing and the full sign-off run are still open.
 
 ![Placed layout](runs/03-trial-placement.png)
 
@@ -26,20 +26,27 @@ typical-only SRAM views is an estimate.
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | sustained rate | 896 cycles per codeword | 896 (`FIGURE cycles_per_codeword`) | bench `test=workload` | met |
-| testbench | all runs pass | 11 of 11 runs pass | `signoff --only lock,design,bench` | met |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | passed; 5 survivors listed | `signoff --only coverage,mutants` | met, survivors open |
+| testbench | all runs pass | 11 of 11 runs pass | `make bench` | met |
+| coverage | 90% of lines and branches | 100% lines, 99.16% branches | runs/04 | met |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/04 | met, 3 survivors listed |
 | cells at synthesis | about 48,000 | 38,529 (K = 8) | runs/01 | K = 16 gives 57,554 |
-| setup at SS, placed | 909 ps, 27 ps uncertainty, 5% OCV | WNS +84.7 ps, TNS 0 (estimate) | runs/03 | met at placement |
 | utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03 | met |
-| scan | chains of at most 500 flops | 16 chains of 285 to 286 | runs/03 | met at placement |
-| hold at SS and FF | no violation | not yet measured | | open |
-| clock skew at flops | 80 ps | not yet measured | | open |
-| insertion delay | 350 ps core, 420 ps control | not yet measured | | open |
-| hold buffers | 10% of cell area | not yet measured | | open |
-| idle power | 15% of full load | not yet measured | | open |
-| SLVT share | 25% of cells | 0% at placement | runs/03 | met so far |
-| static IR drop | 2% per rail | not yet measured | | open |
-| DRC, LVS | kit deck clean | not yet run | | open |
+| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +2.6 ps after the clock tree | runs/05 | met at placement estimates |
+| hold at SS and FF | no violation | +15.5 ps at SS, -30.6 ps at FF | runs/05 | **open** |
+| clock skew at flops | 80 ps | 36.8 ps core, 8.0 ps control | runs/05 | met at placement estimates |
+| insertion delay | 350 ps core, 420 ps control | 344.7 ps, 363.4 ps | runs/05 | met at placement estimates |
+| hold buffers | 10% of cell area | 6.4% | runs/05 | met at placement estimates |
+| clock-pin slew at TT | 60 ps | 36.2 ps core, 14.7 ps control | runs/05 | met at placement estimates |
+| scan | chains of at most 500 flops | 16 chains of 285 to 286; shift simulation passes | runs/03, `make scan-shift` | met on the placed netlist |
+| no unknown control output after reset | none | none (Icarus, both resets low at start) | `make fourstate` | met |
+| idle power | 15% of full load | 1.31% | `make power-ratio` | estimate before the clock tree |
+| SLVT share | 25% of cells | 0.2% | `make cell-mix` | met at placement |
+| routing | no DRC marker | 6,947 markers after the first iteration, stopped | runs/06 | **open** |
+| static IR drop | 2% per rail | not yet measured | | **open** |
+| DRC, LVS | kit deck clean | not yet run | | **open** |
+
+Run 05 and everything before it use placement parasitics; the whole sign-off
+(`make signoff`) has not been run, because detailed routing has not finished.
 
 ## Building and testing
 
@@ -60,6 +67,10 @@ Other targets:
 | `make floorplan`, `make place` | the floorplan, scan and placement stages |
 | `make check-floorplan`, `make check-place` | the floorplan, scan and supply checks |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts`, `make clock-report` | the clock tree, repair in both modes, and the clock report |
+| `make route`, `make finish`, `make eco`, `make views` | routing, fill and GDS, the scripted ECO, the hand-off views |
+| `make signoff` | the whole `signoff run` and the project's own scripts on the final database |
+| `make fourstate`, `make scan-shift`, `make cell-mix`, `make power-ratio` | the project's own sign-off scripts |
 
 Each stage is redone when the content of its inputs changes.
 
