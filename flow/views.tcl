@@ -19,7 +19,7 @@ write_abstract_lef -bloat_occupied_layers $views/wenc.lef
 write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $views/wenc.v
 puts "views: wrote $views/wenc.lef and $views/wenc.v"
 
-# Run a helper script in a fresh session
+# Run a script in a fresh session
 proc run_session {script settings} {
   global flow_dir thread_count
   foreach {name value} $settings {
