@@ -77,11 +77,17 @@ paths but shows a real miss that the two-corner figure hid::
     u_parity_coder.snapshot[904]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  307.40  284.03  -23.37 (VIOLATED)
     u_control.gen_wdata[74]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  228.19  243.35   15.16 (MET)
 
-The misses are scan-chain hops within ``clk_core`` at FF. Hold repair in the
-two-corner session stopped with RSZ-0064 on the false paths between the
-clocks before it reached them. The next repair must time hold at the fast
-corner in a session of its own, or keep the two clocks' hold paths out of
-the repair session, and the ECO stage must mend what is left.
+The misses are scan-chain hops within ``clk_core`` at FF. One attempt was
+tried and reverted: keeping the paths between the two clocks out of hold
+repair in the two-corner session (a false path for hold in that session
+only). Repair then ran to the end with fewer cells (3,275, 5.7% of cell
+area), setup at SS rose to +49.5 ps and the session's own fast-corner hold
+read +3.5 ps, but the fast-corner-alone session still read -33.8 ps on the
+same scan-chain hops, and the paths between the clocks, no longer repaired,
+fell to -39.2 ps there. The two sessions disagree by about 35 ps on hold
+paths within ``clk_core``, and the cause is not yet found. Until it is, hold
+must be judged one corner at a time, as the sign-off does, and the ECO stage
+must mend what is left.
 
 The repair script first mended the endpoints that hold repair left with a
 delay cell each. That loop crashed OpenSTA twice (signal 11 in
