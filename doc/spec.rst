@@ -433,8 +433,10 @@ mode       ``test_mode``  ``scan_en``  what runs
 =========  =============  ===========  ========================================
 
 The block has full scan, in 16 chains of at most 500 flops, stitched by
-placement. Chains never end on a synchronizer's first stage (the design has
-none). ASAP7's scan flop has only QN, so a chain inverts at every flop, and the
+placement. The 360 flops of the ``clk_ctrl`` domain form one chain of their
+own and the core's flops the other fifteen, so that no chain hop joins the
+two clocks, which are separate trees in ``func``. Chains never end on a
+synchronizer's first stage (the design has none). ASAP7's scan flop has only QN, so a chain inverts at every flop, and the
 scan shift simulation allows for it. The scan ports exist in the RTL, with
 ``scan_out`` tied low until insertion.
 

@@ -6,24 +6,63 @@ set_thread_count $thread_count
 read_db $build_dir/3_gpl.odb
 set block [ord::get_db_block]
 
-# Collect the scan flops by location
-set flops {}
+# Find the flops of the control domain
+# They sit below the test clock mux, directly or behind a clock gate. In func the two clocks
+# differ, so a chain hop between them is a hold path between clocks whose launch and capture
+# trees are unrelated; the control domain gets a chain of its own to avoid such hops.
+set control_flops {}
+set mux [$block findInst u_clocking.u_ctrl_mux.u_mux]
+if {$mux eq "NULL"} {
+  error "scan_stitch: cannot find the test clock mux u_clocking.u_ctrl_mux.u_mux"
+}
+set clock_nets [list [[$mux findITerm Y] getNet]]
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict set control_flops [$inst getName] 1
+    } elseif {[string match ICG* $master] || [string match BUF* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend clock_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+# Collect the scan flops by location and domain
+set core_items {}
+set control_items {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    set item [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    if {[dict exists $control_flops [$inst getName]]} {
+      lappend control_items $item
+    } else {
+      lappend core_items $item
+    }
   }
 }
 set chain_count 16
 set chain_limit 500
-set flop_count [llength $flops]
-if {$flop_count == 0 || $flop_count > $chain_count * $chain_limit} {
-  error "scan_stitch: $flop_count scan flops do not fit $chain_count chains of at most $chain_limit"
+set flop_count [expr {[llength $core_items] + [llength $control_items]}]
+puts "scan_stitch: $flop_count flops, [llength $core_items] of the core and [llength $control_items] of the control domain"
+if {[llength $control_items] == 0 || [llength $control_items] > $chain_limit} {
+  error "scan_stitch: [llength $control_items] control flops do not fit one chain of at most $chain_limit"
+}
+if {[llength $core_items] > ($chain_count - 1) * $chain_limit} {
+  error "scan_stitch: [llength $core_items] core flops do not fit [expr {$chain_count - 1}] chains of at most $chain_limit"
 }
 
-# Split the flops into a 4 x 4 grid of regions of equal count
-# Columns are cut by x and each column by y, so every region holds a sixteenth of the flops
-# wherever they crowd.
+# Split the core flops into a 5 x 3 grid of regions of equal count
+# Columns are cut by x and each column by y, so every region holds a fifteenth of the core
+# flops wherever they crowd. The control flops form the sixteenth region.
 proc split_even {items parts} {
   set pieces {}
   set count [llength $items]
@@ -35,11 +74,12 @@ proc split_even {items parts} {
   return $pieces
 }
 set regions {}
-foreach column [split_even [lsort -integer -index 0 $flops] 4] {
-  foreach region [split_even [lsort -integer -decreasing -index 1 $column] 4] {
+foreach column [split_even [lsort -integer -index 0 $core_items] 5] {
+  foreach region [split_even [lsort -integer -decreasing -index 1 $column] 3] {
     lappend regions $region
   }
 }
+lappend regions $control_items
 
 # Order a region as a U from its north edge and back
 # The western half runs south in bands 4.32 um (16 rows) high and the eastern half returns

@@ -13,8 +13,9 @@ run   stage reached        WNS (ps)  TNS   hold (ps)    overflow  DRC    cell um
 02    global route         +108.9    0     n/a          0         n/a    5,297      02-placement-routability
 03    placement            +66.3     0     n/a          n/a       n/a    5,264      03-trial-placement
 04    bench, mutants       n/a       n/a   n/a          n/a       n/a    n/a        04-bench-mutants
-05    clock tree           +2.6      0     -30.6 FF     n/a       n/a    5,927      05-clock-tree
+05    clock tree           +2.6      0     -30.6 FF     n/a       n/a    5,889      05-clock-tree
 06    detailed route       -170.7    n/a   -460.7 FF    0         6,947  n/a        06-first-route
+07    clock tree           +2.5      0     -34.5 FF     n/a       n/a    5,874      07-scan-domains
 ====  ===================  ========  ====  ===========  ========  =====  =========  ========================
 
 Cell area is standard cells after the stage, macros (9,113 um2) aside.

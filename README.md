@@ -31,13 +31,13 @@ typical-only SRAM views is an estimate.
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/04 | met, 3 survivors listed |
 | cells at synthesis | about 48,000 | 38,529 (K = 8) | runs/01 | K = 16 gives 57,554 |
 | utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03 | met |
-| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +2.6 ps after the clock tree | runs/05 | met at placement estimates |
-| hold at SS and FF | no violation | +15.5 ps at SS, -30.6 ps at FF | runs/05 | **open** |
-| clock skew at flops | 80 ps | 36.8 ps core, 8.0 ps control | runs/05 | met at placement estimates |
-| insertion delay | 350 ps core, 420 ps control | 344.7 ps, 363.4 ps | runs/05 | met at placement estimates |
-| hold buffers | 10% of cell area | 6.4% | runs/05 | met at placement estimates |
-| clock-pin slew at TT | 60 ps | 36.2 ps core, 14.7 ps control | runs/05 | met at placement estimates |
-| scan | chains of at most 500 flops | 16 chains of 285 to 286; shift simulation passes | runs/03, `make scan-shift` | met on the placed netlist |
+| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +2.5 ps after the clock tree | runs/07 | met at placement estimates |
+| hold at SS and FF | no violation | +19.7 ps at SS, -34.5 ps at FF (fast corner alone) | runs/07 | **open** |
+| clock skew at flops | 80 ps | 36.8 ps core, 8.0 ps control | runs/07 | met at placement estimates |
+| insertion delay | 350 ps core, 420 ps control | 344.7 ps, 362.3 ps | runs/07 | met at placement estimates |
+| hold buffers | 10% of cell area | 6.1% | runs/07 | met at placement estimates |
+| clock-pin slew at TT | 60 ps | 37.2 ps core, 14.7 ps control | runs/07 | met at placement estimates |
+| scan | chains of at most 500 flops | 15 core chains of 280 to 281, one control chain of 360; shift simulation passes | runs/07, `make scan-shift` | met on the placed netlist |
 | no unknown control output after reset | none | none (Icarus, both resets low at start) | `make fourstate` | met |
 | idle power | 15% of full load | 1.31% | `make power-ratio` | estimate before the clock tree |
 | SLVT share | 25% of cells | 0.2% | `make cell-mix` | met at placement |
