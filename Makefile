@@ -19,7 +19,7 @@ RTL := rtl/wenc_pkg.sv $(filter-out rtl/wenc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
-  fourstate scan-shift cell-mix power-ratio cts clock-report route finish eco views signoff
+  fourstate scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef grt route finish eco views signoff
 
 # model and testbench
 cases:
@@ -95,43 +95,93 @@ clock-report: $(BUILD)/4_cts.odb
 	REPORT_DB=$(BUILD)/4_cts.odb CLOCK_CORNER=typical $(OPENROAD) flow/clock_report.tcl
 
 # global and detailed routing
+grt: $(BUILD)/5_1_grt.odb
+
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/route.sha: $(BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/settings.tcl flow/corners.tcl flow/global_route.tcl flow/route.tcl \
-	  constraints/wenc_flow.sdc
+$(BUILD)/grt.sha: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/settings.tcl flow/corners.tcl flow/global_route.tcl \
+	  constraints/wenc_func.sdc
 
-$(BUILD)/5_route.odb: $(BUILD)/route.sha
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.sha
 	mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
 
-# fill, final database, netlist and GDS
-finish: $(BUILD)/final.gds
+# Detailed routing takes most of the run, so it gets its own pinned thread count.
+ROUTE_CORES := 12
+
+$(BUILD)/route.sha: $(BUILD)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_1_grt.odb flow/settings.tcl flow/corners.tcl flow/route.tcl \
+	  constraints/wenc_func.sdc
+
+$(BUILD)/5_route.odb: $(BUILD)/route.sha
+	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+
+# fill
+finish: $(BUILD)/6_finish.odb
 
 $(BUILD)/finish.sha: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_route.odb flow/settings.tcl flow/finish.tcl flow/gds.py flow/layout_image.py
+	@$(STAMP) $@ $(BUILD)/5_route.odb flow/settings.tcl flow/finish.tcl
 
-$(BUILD)/final.gds: $(BUILD)/finish.sha
+$(BUILD)/6_finish.odb: $(BUILD)/finish.sha
 	mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_finish.log
 
-# scripted ECO on the routed database; with nothing to mend it copies the database unchanged
+# scripted ECO passes on the routed database, then the final database, netlist and GDS
+# Each pass times one corner in one mode: setup and hold at the slow corner in func first, then
+# hold at the fast corner in func and in shift, then hold at the slow corner in shift. A pass with
+# nothing to mend copies its input.
+ECO_PASSES := 1:slow:func 2:fast:func 3:fast:shift 4:slow:shift
+ECO_DIR := $(BUILD)/eco
+
 eco: $(BUILD)/final.gds
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log
+
+$(BUILD)/eco.sha: $(BUILD)/6_finish.odb FORCE
+	@STAMP_SETTINGS="$(ECO_PASSES)" $(STAMP) $@ $(BUILD)/6_finish.odb flow/settings.tcl flow/corners.tcl \
+	  flow/eco.tcl flow/extract.tcl flow/final.tcl flow/gds.py flow/layout_image.py \
+	  constraints/wenc_func.sdc constraints/wenc_shift.sdc
+
+$(BUILD)/final.gds: $(BUILD)/eco.sha
+	mkdir -p $(ECO_DIR) $(BUILD)/logs
+	rm -f $(ECO_DIR)/*.odb
+	input=$(BUILD)/6_finish.odb; \
+	for pass in $(ECO_PASSES); do \
+	  IFS=: read -r number corner mode <<< "$$pass"; \
+	  output=$(ECO_DIR)/$$number-$$corner-$$mode.odb; \
+	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_CORNER=$$corner ECO_MODE=$$mode \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_$$number.log; \
+	  input=$$output; \
+	done; \
+	FINAL_INPUT=$$input $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
 
 # hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC per mode, GDS
 views: $(BUILD)/final.gds
 	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
 
 # the whole sign-off and the project's own scripts on the final database
+# Every step runs even when an earlier one fails, and the target fails at the end if any did.
 signoff: $(BUILD)/final.gds
-	signoff run signoff/wenc.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log
-	$(MAKE) fourstate
-	$(MAKE) scan-shift CHECK_DB=$(BUILD)/final.odb
-	$(MAKE) cell-mix CHECK_DB=$(BUILD)/final.odb
-	$(MAKE) power-ratio CHECK_DB=$(BUILD)/final.odb
-	REPORT_DB=$(BUILD)/final.odb $(OPENROAD) flow/clock_report.tcl
+	status=0; \
+	signoff run signoff/wenc.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) final-spef || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scan-shift CHECK_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) cell-mix CHECK_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) power-ratio CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef || status=1; \
+	$(MAKE) clock-report-final || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
+
+# parasitics of the final database, extracted in a session of its own
+final-spef: $(BUILD)/final.spef
+
+$(BUILD)/final.spef: $(BUILD)/final.gds
+	EXTRACT_DB=$(BUILD)/final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl
+
+# clock report of the routed database on its extracted parasitics
+clock-report-final: $(BUILD)/final.spef
+	REPORT_DB=$(BUILD)/final.odb REPORT_SPEF=$(BUILD)/final.spef $(OPENROAD) flow/clock_report.tcl
+	REPORT_DB=$(BUILD)/final.odb REPORT_SPEF=$(BUILD)/final.spef CLOCK_CORNER=typical $(OPENROAD) flow/clock_report.tcl
 
 # checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb
@@ -147,6 +197,7 @@ early: $(BUILD)/3_place.odb
 # CHECK_DB names the database that they judge; it moves to the final one once the flow
 # reaches it.
 CHECK_DB ?= $(BUILD)/3_place.odb
+CHECK_SPEF ?=
 
 fourstate:
 	bash tests/fourstate.sh
@@ -158,7 +209,7 @@ cell-mix: $(CHECK_DB)
 	CELL_MIX_DB=$(CHECK_DB) $(OPENROAD) tests/cell_mix.tcl
 
 power-ratio: $(CHECK_DB)
-	bash tests/power_ratio.sh $(CHECK_DB)
+	bash tests/power_ratio.sh $(CHECK_DB) $(CHECK_SPEF)
 
 ci:
 	bash .ci/run

@@ -205,40 +205,52 @@ if {$corner eq "typical"} {
 }
 
 # Report the hold-buffer share of standard-cell area
-# The cells that hold repair inserted are named in the list that the repair stage wrote.
+# Every repair stage (the tree, global route and the ECO passes) names its hold buffers holdN, so
+# they are found by name; HOLD_CELLS may name a list instead. Fill, decap and tap cells are
+# physical only and left out of the cell area.
 if {$corner eq "slow"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set by_name {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]] ||
+        [string match TAPCELL* [$master getName]]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      lappend by_name [$inst getName]
+    }
+  }
   if {[info exists ::env(HOLD_CELLS)]} {
     set hold_file [file normalize $::env(HOLD_CELLS)]
+    if {![file exists $hold_file]} {
+      refuse "no list of hold cells at $hold_file"
+      set hold_names {}
+    } else {
+      set handle [open $hold_file]
+      set hold_names [split [string trim [read $handle]] \n]
+      close $handle
+    }
+    set source "listed in [file tail $hold_file]"
   } else {
-    set hold_file $build_dir/reports/4_cts_hold_cells.txt
+    set hold_names $by_name
+    set source "named holdN"
   }
-  if {![file exists $hold_file]} {
-    refuse "no list of hold cells at $hold_file"
+  set hold_area 0.0
+  set found 0
+  foreach name $hold_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    incr found
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "clock_report: %d hold cells (%s), %.1f of %.1f um2 of standard cells" \
+    $found $source $hold_area $cell_area]
+  if {$found == 0} {
+    refuse "no hold cells found in [file tail $report_db] ($source)"
   } else {
-    set handle [open $hold_file]
-    set hold_names [split [string trim [read $handle]] \n]
-    close $handle
-    set dbu [$block getDbUnitsPerMicron]
-    set cell_area 0.0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock]} continue
-      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-    set hold_area 0.0
-    set found 0
-    foreach name $hold_names {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
-      incr found
-      set master [$inst getMaster]
-      set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-    puts [format "clock_report: %d of %d listed hold cells present, %.1f of %.1f um2 of standard cells" \
-      $found [llength $hold_names] $hold_area $cell_area]
-    if {$found == 0 && [llength $hold_names]} {
-      refuse "none of the cells in $hold_file is in [file tail $report_db]"
-    }
     judge "hold-buffer share of cell area" [expr {100 * $hold_area / $cell_area}] 10.0 %
   }
 }

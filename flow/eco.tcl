@@ -1,24 +1,31 @@
-# Timing ECO on the routed wenc
+# Timing ECO pass on the routed wenc, one corner and one mode
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/corners.tcl
 set_thread_count $thread_count
 
-# Choose the input and the output folder
-if {[info exists ::env(ECO_INPUT)]} {
-  set eco_input [file normalize $::env(ECO_INPUT)]
-} else {
-  set eco_input $build_dir/final.odb
+# Choose the input, the output, the corner and the mode
+# Each pass loads one corner, as sign-off does: with both corners in one session, clk_ctrl takes
+# the slow corner's latency up to its divider at the fast corner too, and hold repair then pads
+# paths that sign-off does not see (runs/07).
+set eco_input [file normalize $::env(ECO_INPUT)]
+set eco_output [file normalize $::env(ECO_OUTPUT)]
+set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+if {$corner ni {slow fast}} {
+  error "eco: ECO_CORNER must be slow or fast, not $corner"
 }
-if {[info exists ::env(ECO_BUILD)]} {
-  set eco_dir [file normalize $::env(ECO_BUILD)]
-} else {
-  set eco_dir $build_dir/eco
+if {$mode ni {func shift}} {
+  error "eco: ECO_MODE must be func or shift, not $mode"
 }
+set eco_dir [file dirname $eco_output]
+set pass [file rootname [file tail $eco_output]]
 set reports $eco_dir/reports
 file mkdir $reports
 
 # Extract a routed database in a session of its own
+# Extraction drops the router's patches from the database in memory, so it never shares a
+# session with a database that is written back.
 proc extract {db spef} {
   global flow_dir thread_count
   set ::env(EXTRACT_DB) $db
@@ -26,54 +33,46 @@ proc extract {db spef} {
   puts [exec openroad -no_init -exit -threads $thread_count $flow_dir/extract.tcl 2>@1]
 }
 
-# Get the parasitics of each corner
-# Sign-off's own SPEF files are used where they are given.
-set spef_files {}
-foreach corner {slow fast} {
-  set name ECO_SPEF_[string toupper $corner]
-  if {[info exists ::env($name)]} {
-    dict set spef_files $corner [file normalize $::env($name)]
+# Print the worst setup and hold slack of the loaded corner and return the worst that the pass
+# repairs: setup and hold at the slow corner, hold at the fast one
+proc report_slack {label} {
+  global corner mode pass
+  set worst {}
+  set line "eco: $pass $label, $mode at the $corner corner"
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "eco: no $check path in $mode at the $corner corner"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    append line [format ", %s WNS %.1f ps" $check $slack]
+    if {$check eq "hold" || $corner eq "slow"} {
+      lappend worst $slack
+    }
   }
-}
-if {[dict size $spef_files] == 0} {
-  extract $eco_input $eco_dir/eco_input.spef
-  dict set spef_files slow $eco_dir/eco_input.spef
-  dict set spef_files fast $eco_dir/eco_input.spef
-} elseif {[dict size $spef_files] != 2} {
-  error "eco: give both ECO_SPEF_SLOW and ECO_SPEF_FAST, or neither"
+  append line [format ", hold TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $line
+  return [tcl::mathfunc::min {*}$worst]
 }
 
-# Read the routed design
-read_corners {slow fast}
+# Read the routed design with its parasitics at one corner
+extract $eco_input $eco_dir/$pass.input.spef
+read_corners $corner
 read_db $eco_input
-# Time the functional mode as sign-off does. The flow constraints leave test_mode free, so they
-# show scan-in paths into the control registers against the divided clock, which never run, and
-# repair_timing would pad them.
-if {[info exists ::env(ECO_SDC)]} {
-  set eco_sdc [file normalize $::env(ECO_SDC)]
-} else {
-  set eco_sdc $func_sdc
-}
 set ::clock_tree_built 1
-read_sdc $eco_sdc
+read_sdc $project_dir/constraints/wenc_$mode.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells */HB*]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {corner spef} $spef_files {
-  read_spef -corner $corner $spef
-}
-puts "eco: read $eco_input under $eco_sdc"
-set worst [report_corner_slack eco_before]
+read_spef $eco_dir/$pass.input.spef
+puts "eco: $pass read $eco_input"
+set worst [report_slack before]
 
-# Stop here when there is nothing to do
-# The database is copied byte for byte, and its DEF, netlist and GDS are written unchanged.
-if {![info exists ::env(ECO_EDITS)] && $worst >= 0} {
-  puts "eco: setup and hold are met at both corners and no edits are listed, so nothing is changed"
-  file copy -force $eco_input $eco_dir/final.odb
-  write_def $eco_dir/final.def
-  write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $eco_dir/final.v
-  puts [exec klayout -zz -r $flow_dir/gds.py -rd def_file=$eco_dir/final.def -rd gds_file=$eco_dir/final.gds 2>@1]
-  puts "eco: wrote an unchanged copy of $eco_input to $eco_dir"
+# Copy the database when there is nothing to mend
+if {$worst >= 0} {
+  file copy -force $eco_input $eco_output
+  puts "eco: $pass meets its checks, so $eco_output is an unchanged copy"
   exit
 }
 
@@ -88,14 +87,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Apply the listed edits, or repair timing
-if {[info exists ::env(ECO_EDITS)]} {
-  puts "eco: applying $::env(ECO_EDITS)"
-  source $::env(ECO_EDITS)
-} else {
+# Repair
+# The margins are small because the parasitics are the routed ones.
+if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
 }
+repair_timing -hold -hold_margin 5
 
 # Find the new and the resized cells
 set changed {}
@@ -112,7 +109,12 @@ foreach name [dict keys $before] {
     incr removed
   }
 }
-puts "eco: [llength $changed] new or resized cells, $removed removed"
+puts "eco: $pass [llength $changed] new or resized cells, $removed removed"
+set new_list [open $reports/$pass.cells.txt w]
+foreach inst $changed {
+  puts $new_list "[$inst getName] [[$inst getMaster] getName]"
+}
+close $new_list
 
 # Place only the changed cells
 # Every other cell is locked so that the legalizer moves nothing that is already routed.
@@ -145,18 +147,18 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to reroute"
+puts "eco: $pass [dict size $touched] nets to reroute"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $reports/eco_grt_congestion.rpt
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $reports/$pass.grt_congestion.rpt
+detailed_route -output_drc $reports/$pass.route_drc.rpt -verbose 1
 set markers 0
-if {[file exists $reports/eco_route_drc.rpt]} {
-  set report [open $reports/eco_route_drc.rpt]
+if {[file exists $reports/$pass.route_drc.rpt]} {
+  set report [open $reports/$pass.route_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
-puts "eco: $markers routing markers after the incremental route"
+puts "eco: $pass $markers routing markers after the incremental route"
 
 # Fill again and connect the supplies
 set fill_masters {}
@@ -169,25 +171,16 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
-# Save the patched database, its DEF and netlist
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $eco_dir/final.v
-puts "eco: wrote $eco_dir/final.odb"
+# Save the patched database
+write_db $eco_output
+puts "eco: $pass wrote $eco_output"
 
 # Report timing on parasitics of the patched layout
-extract $eco_dir/final.odb $eco_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/final.spef
-}
-report_corner_slack eco_after
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay min_max -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_$corner.rpt
-}
-
-# Stream the patched GDS
-puts [exec klayout -zz -r $flow_dir/gds.py -rd def_file=$eco_dir/final.def -rd gds_file=$eco_dir/final.gds 2>@1]
+extract $eco_output $eco_dir/$pass.output.spef
+read_spef $eco_dir/$pass.output.spef
+report_slack after
+report_checks -path_delay min_max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/$pass.rpt
 if {$markers > 0} {
-  error "eco: $markers routing markers remain, see $reports/eco_route_drc.rpt"
+  error "eco: $pass $markers routing markers remain, see $reports/$pass.route_drc.rpt"
 }

@@ -1,4 +1,4 @@
-# Fill and final views of wenc
+# Fill of the routed wenc
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
@@ -38,17 +38,6 @@ foreach inst [$block getInsts] {
 }
 puts "finish: [dict get $counts decap] decap and [dict get $counts filler] filler cells"
 
-# Write the database, the DEF and the netlist
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build_dir/final.v
-puts "finish: wrote $build_dir/final.odb, final.def and final.v"
-
-# Stream the GDS and draw the layout
-if {[info exists ::env(PYTHON_EXE)]} {
-  set python $::env(PYTHON_EXE)
-} else {
-  set python python3
-}
-puts [exec klayout -zz -r $flow_dir/gds.py -rd def_file=$build_dir/final.def -rd gds_file=$build_dir/final.gds 2>@1]
-puts [exec $python $flow_dir/layout_image.py $build_dir/final.def $build_dir/reports/final.png]
+# Write the filled database, which the ECO passes take up
+write_db $build_dir/6_finish.odb
+puts "finish: wrote $build_dir/6_finish.odb"

@@ -6,6 +6,9 @@ set_thread_count $thread_count
 
 # Read the clocked design at both corners
 # The port delays follow the built tree, so the constraints are read with the tree flag set.
+# Repair uses the functional constraints: the flow SDC leaves test_mode free, and under it the
+# repair chased paths from scan_in into the control registers against clk_ctrl, which exist in
+# neither mode (runs/06). Shift-mode hold is mended by the ECO stage.
 if {[info exists ::env(ROUTE_INPUT)]} {
   set route_input [file normalize $::env(ROUTE_INPUT)]
 } else {
@@ -14,18 +17,19 @@ if {[info exists ::env(ROUTE_INPUT)]} {
 read_corners {slow fast}
 read_db $route_input
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 puts "global_route: read $route_input"
 
 # Set the layers and their capacity
 # M2 is derated hardest because the cell pins and the followpin rails crowd it, and crowding
-# there slows the detailed router most. With these figures the design used 32% of M2,
-# 25% of M3 and under 10% of M5 to M7 in global routing, with no overflow.
+# there slows the detailed router most. With 0.45 on M2 and 0.30 on M3 the first detailed-route
+# iteration took 48 minutes at four threads and left 6,947 markers, most of them on M2
+# (runs/06), so M2 and M3 are derated further to push wire up to M4 and above.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.20
 
 # Route

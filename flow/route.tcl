@@ -8,7 +8,7 @@ set_thread_count $thread_count
 read_corners {slow fast}
 read_db $build_dir/5_1_grt.odb
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} {
