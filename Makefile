@@ -159,10 +159,13 @@ views: $(BUILD)/final.gds
 	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
 
 # the whole sign-off and the project's own scripts on the final database
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_JOBS := 8
+SIGNOFF_ARGS ?=
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/wenc.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	signoff run signoff/wenc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) final-spef || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift CHECK_DB=$(BUILD)/final.odb || status=1; \

@@ -472,7 +472,8 @@ Clock tree
 ~~~~~~~~~~
 
 Only the trunk from the ``clk`` pin at the south middle to the gates near the
-root is built by hand, on M5 and M6 with a double-width, double-spacing rule:
+root is built by hand, on M5 and M6 with a double-spacing rule at the layers'
+own width (their width tables allow no double width):
 a root buffer at the pin, a hub level with the three deepest root gates
 (engine, parity, read), which hang on it directly, and three tap buffers for
 the other gates and the always-on sinks. Every clock gate is first moved to
@@ -532,6 +533,19 @@ The macros take 2 x 33.25 x 46.8 + 16 x 8.93 x 42.0 = 9,112 um2. With about
 6,500 um2 of standard cells the core is about 32,600 um2 at 48%, or about
 228 x 143 um at 1.6:1. The die is resized from the synthesized area at RTL
 freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 00f78c1, the last change to ``rtl/``; the
+routing and sign-off runs called for no further change. Its synthesis
+(``make synth``) gives 38,529 cells, of which 4,561 flops, with 4,849.7 um2 of
+standard cells as OpenROAD reads the netlist and 9,113.2 um2 of macros by
+their LEF outlines. At 48% and 1.6:1 the core target is 29,089 um2, and
+``flow/floorplan.tcl`` rounds the die to 221.184 x 138.240 um (a whole number
+of 2.16 um steps high, 2.16 um margins), a core of 29,042.4 um2 at 48.08%.
+A later change to the RTL reopens synthesis and the floorplan, and every
+stage after them.
 
 Timing budget
 ~~~~~~~~~~~~~

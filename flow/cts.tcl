@@ -223,8 +223,11 @@ set root [get_full_name [insert_buffer -buffer_cell $trunk_buffer -net [$clk_net
   -load_pins [get_pins $hub/A] -location [list $pin_x $root_y] -buffer_name clk_root -net_name clk_root]]
 puts [format "cts: hub at (%.1f, %.1f), root at (%.1f, %.1f)" $pin_x $hub_y $pin_x $root_y]
 
-# Route the trunk at double width and double spacing on M5 and M6
-create_ndr -name clock_trunk -width {M5 0.048 M6 0.064} -spacing {M5 0.048 M6 0.064}
+# Route the trunk at double spacing on M5 and M6
+# The width stays the layers' own: their width tables allow only 0.024, 0.12 and up on M5 and
+# 0.032, 0.16 and up on M6, and a double-width rule (0.048, 0.064) left 12 Rect Only markers on
+# M5 and M6 that the detailed router could not clear (runs/08).
+create_ndr -name clock_trunk -spacing {M5 0.048 M6 0.064}
 set trunk_nets {}
 foreach inst [concat $root $hub $tap_buffers] {
   set net [[[$block findInst $inst] findITerm Y] getNet]

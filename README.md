@@ -67,10 +67,12 @@ Other targets:
 | `make floorplan`, `make place` | the floorplan, scan and placement stages |
 | `make check-floorplan`, `make check-place` | the floorplan, scan and supply checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make clock-report` | the clock tree, repair in both modes, and the clock report |
-| `make route`, `make finish`, `make eco`, `make views` | routing, fill and GDS, the scripted ECO, the hand-off views |
-| `make signoff` | the whole `signoff run` and the project's own scripts on the final database |
-| `make fourstate`, `make scan-shift`, `make cell-mix`, `make power-ratio` | the project's own sign-off scripts |
+| `make cts`, `make clock-report` | the clock tree, repair in both modes, and the clock report at placement estimates |
+| `make grt`, `make route` | global routing with repair, then detailed routing (12 threads) |
+| `make finish`, `make eco` | fill, then the four scripted ECO passes (one corner and one mode each) and the final database, netlist and GDS |
+| `make views` | the hand-off views: LEF, Liberty at SS and FF (a session each, from an SDC without a driving cell), SPEF per corner, netlist, SDC per mode, GDS |
+| `make signoff` | rebuilds what is out of date, then the whole `signoff run` and the project's own scripts on the final database, the clock report on extracted parasitics and the views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make fourstate`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts |
 
 Each stage is redone when the content of its inputs changes.
 
