@@ -19,7 +19,7 @@ RTL := rtl/wenc_pkg.sv $(filter-out rtl/wenc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
-  fourstate scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef grt route finish eco views signoff
+  fourstate scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff
 
 # model and testbench
 cases:
@@ -130,7 +130,8 @@ $(BUILD)/6_finish.odb: $(BUILD)/finish.sha
 # scripted ECO passes on the routed database, then the final database, netlist and GDS
 # Each pass times one corner in one mode: setup and hold at the slow corner in func first, then
 # hold at the fast corner in func and in shift, then hold at the slow corner in shift. A pass with
-# nothing to mend copies its input.
+# nothing to mend copies its input. A pass that mends reruns the detailed router over the whole
+# layout, so it takes the router's thread count.
 ECO_PASSES := 1:slow:func 2:fast:func 3:fast:shift 4:slow:shift
 ECO_DIR := $(BUILD)/eco
 
@@ -148,8 +149,8 @@ $(BUILD)/final.gds: $(BUILD)/eco.sha
 	for pass in $(ECO_PASSES); do \
 	  IFS=: read -r number corner mode <<< "$$pass"; \
 	  output=$(ECO_DIR)/$$number-$$corner-$$mode.odb; \
-	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_CORNER=$$corner ECO_MODE=$$mode \
-	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_$$number.log; \
+	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_CORNER=$$corner ECO_MODE=$$mode NUM_CORES=$(ROUTE_CORES) \
+	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_$$number.log; \
 	  input=$$output; \
 	done; \
 	FINAL_INPUT=$$input $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
@@ -159,21 +160,38 @@ views: $(BUILD)/final.gds
 	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
 
 # the whole sign-off and the project's own scripts on the final database
+# The sign-off run and the own scripts are two targets that 'make -j2 signoff' runs side by side.
+# Each step runs even when another fails; its exit status goes to build/wenc/status/, and the
+# target fails at the end if any step failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
-# Every step runs even when an earlier one fails, and the target fails at the end if any did.
-signoff: $(BUILD)/final.gds
-	status=0; \
-	signoff run signoff/wenc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
-	$(MAKE) final-spef || status=1; \
-	$(MAKE) fourstate || status=1; \
-	$(MAKE) scan-shift CHECK_DB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) cell-mix CHECK_DB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) power-ratio CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef || status=1; \
-	$(MAKE) clock-report-final || status=1; \
-	$(MAKE) views || status=1; \
-	exit $$status
+STATUS := $(BUILD)/status
+OWN_SCRIPTS := final-spef fourstate scan-shift cell-mix power-ratio clock-report-final views
+
+signoff: signoff-run own-scripts
+	failed=0; \
+	for step in signoff-run $(OWN_SCRIPTS); do \
+	  code=$$(cat $(STATUS)/$$step 2>/dev/null || echo missing); \
+	  echo "signoff: $$step exit $$code"; \
+	  [[ $$code == 0 ]] || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-run: $(BUILD)/final.gds
+	mkdir -p $(STATUS) $(BUILD)/logs
+	code=0; \
+	signoff run signoff/wenc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log || code=$$?; \
+	echo $$code > $(STATUS)/signoff-run
+
+own-scripts: $(BUILD)/final.gds
+	mkdir -p $(STATUS) $(BUILD)/logs
+	for step in $(OWN_SCRIPTS); do \
+	  code=0; \
+	  $(MAKE) $$step CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef 2>&1 | tee $(BUILD)/logs/$$step.log \
+	    || code=$$?; \
+	  echo $$code > $(STATUS)/$$step; \
+	done
 
 # parasitics of the final database, extracted in a session of its own
 final-spef: $(BUILD)/final.spef

@@ -2,6 +2,9 @@
 
 include = "signoff/wenc.limits.toml"
 design = "design.json"
+# A flat block of about 48,000 cells and 18 macros: every tool's time-out is tripled so that
+# gate-level simulation, power and the decks finish at this size.
+patience = 3
 
 [files]
 synth = "build/wenc/synth/1_synth.v"
