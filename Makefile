@@ -130,7 +130,8 @@ $(BUILD)/6_finish.odb: $(BUILD)/finish.sha
 # scripted ECO passes on the routed database, then the final database, netlist and GDS
 # Each pass times one corner in one mode: setup and hold at the slow corner in func first, then
 # hold at the fast corner in func and in shift, then hold at the slow corner in shift. A pass with
-# nothing to mend copies its input. A pass that mends reruns the detailed router over the whole
+# nothing to mend copies its input. The last pass checks that every macro hangs below a root
+# clock gate and moves any that hangs behind a register-level gate (runs/09). A pass that mends reruns the detailed router over the whole
 # layout, so it takes the router's thread count.
 ECO_PASSES := 1:slow:func 2:fast:func 3:fast:shift 4:slow:shift
 ECO_DIR := $(BUILD)/eco
@@ -139,7 +140,7 @@ eco: $(BUILD)/final.gds
 
 $(BUILD)/eco.sha: $(BUILD)/6_finish.odb FORCE
 	@STAMP_SETTINGS="$(ECO_PASSES)" $(STAMP) $@ $(BUILD)/6_finish.odb flow/settings.tcl flow/corners.tcl \
-	  flow/eco.tcl flow/extract.tcl flow/final.tcl flow/gds.py flow/layout_image.py \
+	  flow/eco.tcl flow/eco_macro_clocks.tcl flow/extract.tcl flow/final.tcl flow/gds.py flow/layout_image.py \
 	  constraints/wenc_func.sdc constraints/wenc_shift.sdc
 
 $(BUILD)/final.gds: $(BUILD)/eco.sha
@@ -153,7 +154,9 @@ $(BUILD)/final.gds: $(BUILD)/eco.sha
 	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_$$number.log; \
 	  input=$$output; \
 	done; \
-	FINAL_INPUT=$$input $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
+	ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/5-macro-clocks.odb NUM_CORES=$(ROUTE_CORES) \
+	  openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_macro_clocks.tcl 2>&1 | tee $(BUILD)/logs/7_eco_5.log; \
+	FINAL_INPUT=$(ECO_DIR)/5-macro-clocks.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
 
 # hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC per mode, GDS
 views: $(BUILD)/final.gds

@@ -353,7 +353,7 @@ proc cell_kind {inst} {
   return $kind
 }
 set kinds {}
-proc walk_branch {root} {
+proc walk_branch {root {through_gates 1}} {
   set parents [dict create [$root getName] ""]
   set sinks {}
   set queue [list $root]
@@ -362,6 +362,7 @@ proc walk_branch {root} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
+      if {!$through_gates && [[$inst getMaster] findMTerm GCLK] ne "NULL"} continue
       switch [cell_kind $inst] {
         sink {
           lappend sinks [list $iterm [$net getName]]
@@ -382,11 +383,14 @@ proc walk_branch {root} {
 
 # Hang the macros on their own gate's register tree
 # Each macro joins the leaf net of the nearest register below its gate, so that it is clocked
-# with the registers that write and read it.
+# with the registers that write and read it. The walk stops at the register-level gates that
+# synthesis inferred below the root gate: a macro behind one of them would be clocked only when
+# that gate's registers load, which the equivalence check of the first full pass caught on the
+# generator memories (runs/09).
 foreach entry $detached {
   lassign $entry iterm gate_net
   lassign [$iterm getAvgXY] found x y
-  lassign [walk_branch [$block findNet $gate_net]] parents sinks
+  lassign [walk_branch [$block findNet $gate_net] 0] parents sinks
   set best ""
   set best_distance Inf
   foreach sink $sinks {

@@ -8,6 +8,25 @@ set final_input [file normalize $::env(FINAL_INPUT)]
 read_db $final_input
 puts "final: read $final_input"
 
+# Rename the nets that share an instance's name
+# The clock tree stage names its padding buffers and their output nets alike (clk_padN), and a
+# Verilog netlist cannot declare a net and an instance of one name in one scope, so simulators
+# refuse it. The net takes a suffix; no wire moves.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "final: cannot rename net $name, $new_name exists"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "final: renamed $renamed nets that shared an instance's name"
+
 # Write the database, the DEF and the netlist
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -1,0 +1,168 @@
+# Macro clock check and mend on the routed wenc
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Choose the input and the output
+set eco_input [file normalize $::env(ECO_INPUT)]
+set eco_output [file normalize $::env(ECO_OUTPUT)]
+set eco_dir [file dirname $eco_output]
+set pass [file rootname [file tail $eco_output]]
+set reports $eco_dir/reports
+file mkdir $reports
+read_db $eco_input
+set block [ord::get_db_block]
+puts "eco_macro_clocks: $pass read $eco_input"
+
+# Classify a clock-network cell: a clock gate, a buffer or inverter, or anything else
+proc kind {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] ne "NULL"} {
+    return gate
+  }
+  if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+    return buffer
+  }
+  return other
+}
+
+# Walk up from a net through buffers and return the first instance that is not a buffer
+proc driver_above {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [kind $driver] ne "buffer"} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Walk down from a net through buffers only and return the leaf nets with a register on them
+proc register_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      switch [kind $inst] {
+        buffer {
+          set output [$inst findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+        other {
+          if {[$master isSequential]} {
+            lappend leaves [list $net $iterm]
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Check each macro's clock
+# A macro must hang on the register tree of a root gate, the gate whose clock comes from the
+# trunk. A macro behind a register-level gate that synthesis inferred below the root gate is
+# clocked only when that gate's registers load (runs/09).
+set mended {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    error "eco_macro_clocks: [$inst getName] has no clock net"
+  }
+  set first_gate [driver_above [$clock_pin getNet]]
+  if {$first_gate eq "" || [kind $first_gate] ne "gate"} {
+    error "eco_macro_clocks: no clock gate above [$inst getName]"
+  }
+  set above [driver_above [[$first_gate findITerm CLK] getNet]]
+  if {$above eq "" || [kind $above] ne "gate"} {
+    puts "eco_macro_clocks: [$inst getName] hangs below root gate [$first_gate getName]"
+    continue
+  }
+  # The macro sits behind a register-level gate: move it to the nearest register leaf of the
+  # root gate above.
+  set root_net [[$above findITerm GCLK] getNet]
+  lassign [$clock_pin getAvgXY] found x y
+  set best ""
+  set best_distance Inf
+  foreach leaf [register_leaves $root_net] {
+    lassign $leaf net iterm
+    lassign [$iterm getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "eco_macro_clocks: no register leaf below [$above getName] for [$inst getName]"
+  }
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  lappend mended $old_net $best
+  puts [format "eco_macro_clocks: moved %s from %s (behind %s) to %s below root gate %s, %.1f um from its register" \
+    [$inst getName] [$old_net getName] [$first_gate getName] [$best getName] [$above getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Copy the database when every macro is right
+if {[llength $mended] == 0} {
+  file copy -force $eco_input $eco_output
+  puts "eco_macro_clocks: $pass every macro hangs below a root gate, so $eco_output is an unchanged copy"
+  exit
+}
+
+# Reroute the nets that changed
+# The macros' clock pins moved, so the wires of both the old and the new net are redrawn.
+remove_fillers
+global_route -start_incremental
+foreach net [lsort -unique $mended] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/$pass.grt_congestion.rpt
+detailed_route -output_drc $reports/$pass.route_drc.rpt -droute_end_iter 10 -verbose 1
+set markers 0
+if {[file exists $reports/$pass.route_drc.rpt]} {
+  set report [open $reports/$pass.route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+set route_report $build_dir/reports/5_route_drc.rpt
+if {![file exists $route_report]} {
+  error "eco_macro_clocks: no marker report of the route stage at $route_report"
+}
+set report [open $route_report]
+set route_markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+
+# Fill again and save
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+write_db $eco_output
+puts "eco_macro_clocks: $pass wrote $eco_output with $markers routing markers"
+if {$markers > $route_markers} {
+  error "eco_macro_clocks: $pass left $markers routing markers against $route_markers after routing"
+}

@@ -7,10 +7,16 @@ information and 4 parity block columns of 256 x 256 circulants), codes the
 parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
 with 18 SRAM macros and about 38,500 standard cells at synthesis. It is **not
-signed off yet**: the design has been taken through placement and the clock
-tree, and routing and the full sign-off run are still open.
+signed off**: the first full pass reached a routed, filled GDS and a complete
+`signoff run` in both modes (run 09), whose verdict is SIGNOFF FAIL. Its
+worst miss is functional: the clock-tree stage hung the two generator macros
+behind register-level clock gates, so the final netlist fails the bench. The
+tree stage is fixed; the fixed tree has not yet been taken through routing.
+Every miss is listed in `signoff/pending` with its figure.
 
-![Placed layout](runs/03-trial-placement.png)
+![Final layout](runs/09-final-layout.png)
+
+The RTL is frozen at commit 00f78c1 (specification, RTL freeze).
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and
@@ -25,28 +31,27 @@ typical-only SRAM views is an estimate.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| sustained rate | 896 cycles per codeword | 896 (`FIGURE cycles_per_codeword`) | bench `test=workload` | met |
-| testbench | all runs pass | 11 of 11 runs pass | `make bench` | met |
-| coverage | 90% of lines and branches | 100% lines, 99.16% branches | runs/04 | met |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/04 | met, 3 survivors listed |
+| sustained rate | 896 cycles per codeword | 896 (`FIGURE cycles_per_codeword`) | bench `test=workload` | met on the RTL |
+| testbench | all runs pass | 11 of 11 on the RTL and on the synthesized netlist; 1 of 11 on the final netlist | run 09 (`bench`, `gatesim`) | **open** |
+| coverage | 90% of lines and branches | 100% lines, 99.16% branches | runs/04, run 09 | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | runs/04, run 09 | met, 3 survivors listed |
+| equivalence, final to synthesized | proved | differs at 2 of 1,250 macro inputs (generator clocks) | run 09 | **open** |
 | cells at synthesis | about 48,000 | 38,529 (K = 8) | runs/01 | K = 16 gives 57,554 |
-| utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03 | met |
-| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +2.5 ps after the clock tree | runs/07 | met at placement estimates |
-| hold at SS and FF | no violation | +19.7 ps at SS, -34.5 ps at FF (fast corner alone) | runs/07 | **open** |
-| clock skew at flops | 80 ps | 36.8 ps core, 8.0 ps control | runs/07 | met at placement estimates |
-| insertion delay | 350 ps core, 420 ps control | 344.7 ps, 362.3 ps | runs/07 | met at placement estimates |
-| hold buffers | 10% of cell area | 6.1% | runs/07 | met at placement estimates |
-| clock-pin slew at TT | 60 ps | 37.2 ps core, 14.7 ps control | runs/07 | met at placement estimates |
-| scan | chains of at most 500 flops | 15 core chains of 280 to 281, one control chain of 360; shift simulation passes | runs/07, `make scan-shift` | met on the placed netlist |
+| utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03 | met; 51.6% at the end (run 09) |
+| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS -69.2 ps, 1 endpoint (rst_n through hold cells) | run 09, signoff | **open** |
+| hold at SS, TT and FF | no violation | func: +12.4 ps SS, -3.4 ps FF (1 endpoint); shift: -31.3 ps SS, 136 endpoints | run 09, signoff | **open** |
+| clocks (tree, slew, port registers) | signoff `clocks` | 13 of 13 items pass | run 09 | met |
+| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 54.8 / 11.2 ps, insertion 309.1 / 335.3 ps, hold cells 6.4% | run 09, `make clock-report-final` | met |
+| scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360; shift simulation of the final netlist, 0 wrong bits | run 09, `make scan-shift` | met |
 | no unknown control output after reset | none | none (Icarus, both resets low at start) | `make fourstate` | met |
-| idle power | 15% of full load | 1.31% | `make power-ratio` | estimate before the clock tree |
-| SLVT share | 25% of cells | 0.2% | `make cell-mix` | met at placement |
-| routing | no DRC marker | 6,947 markers after the first iteration, stopped | runs/06 | **open** |
-| static IR drop | 2% per rail | not yet measured | | **open** |
-| DRC, LVS | kit deck clean | not yet run | | **open** |
+| idle power | 15% of full load | not measured on the final netlist (its workload run fails); 1.31% before the tree | runs/07 | **open** |
+| SLVT share | 25% of cells | 2.4% of cells, 4.2% of area | run 09, `make cell-mix` | met |
+| routing | no marker | 1 Metal Spacing marker on M4 between the abutting generator macros | run 09 | **open** |
+| DRC, LVS | kit deck clean | DRC 3 of 3, LVS 7 of 7 items pass | run 09, signoff | met (the macros have no layout in the kit) |
+| power, static IR drop | 2% per rail | not run: the workload fails on the final netlist | run 09 | **open** |
 
-Run 05 and everything before it use placement parasitics; the whole sign-off
-(`make signoff`) has not been run, because detailed routing has not finished.
+Timing figures are signoff's, on its own extraction at each corner; figures
+that rest on the typical-only SRAM views are estimates.
 
 ## Building and testing
 
