@@ -140,7 +140,8 @@ cell mix                 SLVT 2.4% of cells (4.2% of area), utilization
 clock report, SS,        insertion 309.1 ps core (limit 350), 335.3 ps
 extracted                control (420); skew 54.8 / 11.2 ps (80); macros
                          11.7 ps off the flop mean; 3,593 hold cells,
-                         6.4% of cell area (10%): PASS
+                         6.4% of cell area (10%): PASS; clock-pin slew
+                         at TT 41.3 / 23.6 ps (60): PASS
 power ratio              FAIL: its workload run fails on the final netlist
 views                    not run: stopped with the end of the session
 =======================  ==================================================

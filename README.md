@@ -41,7 +41,7 @@ typical-only SRAM views is an estimate.
 | setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS -69.2 ps, 1 endpoint (rst_n through hold cells) | run 09, signoff | **open** |
 | hold at SS, TT and FF | no violation | func: +12.4 ps SS, -3.4 ps FF (1 endpoint); shift: -31.3 ps SS, 136 endpoints | run 09, signoff | **open** |
 | clocks (tree, slew, port registers) | signoff `clocks` | 13 of 13 items pass | run 09 | met |
-| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 54.8 / 11.2 ps, insertion 309.1 / 335.3 ps, hold cells 6.4% | run 09, `make clock-report-final` | met |
+| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 54.8 / 11.2 ps, insertion 309.1 / 335.3 ps, hold cells 6.4%; clock-pin slew at TT 41.3 / 23.6 ps (limit 60) | run 09, `make clock-report-final` | met |
 | scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360; shift simulation of the final netlist, 0 wrong bits | run 09, `make scan-shift` | met |
 | no unknown control output after reset | none | none (Icarus, both resets low at start) | `make fourstate` | met |
 | idle power | 15% of full load | not measured on the final netlist (its workload run fails); 1.31% before the tree | runs/07 | **open** |
