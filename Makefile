@@ -129,11 +129,12 @@ $(BUILD)/6_finish.odb: $(BUILD)/finish.sha
 
 # scripted ECO passes on the routed database, then the final database, netlist and GDS
 # Each pass times one corner in one mode: setup and hold at the slow corner in func first, then
-# hold at the fast corner in func and in shift, then hold at the slow corner in shift. A pass with
-# nothing to mend copies its input. The last pass checks that every macro hangs below a root
+# hold at the fast corner in func and in shift, then hold at the slow corner in shift, then func
+# at both corners again, since the shift passes pad the port paths that func also times. A pass
+# with nothing to mend copies its input. Each pass also mends slew and capacitance misses. The last pass checks that every macro hangs below a root
 # clock gate and moves any that hangs behind a register-level gate (runs/09). A pass that mends reruns the detailed router over the whole
 # layout, so it takes the router's thread count.
-ECO_PASSES := 1:slow:func 2:fast:func 3:fast:shift 4:slow:shift
+ECO_PASSES := 1:slow:func 2:fast:func 3:fast:shift 4:slow:shift 5:slow:func 6:fast:func
 ECO_DIR := $(BUILD)/eco
 
 eco: $(BUILD)/final.gds
@@ -154,9 +155,9 @@ $(BUILD)/final.gds: $(BUILD)/eco.sha
 	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_$$number.log; \
 	  input=$$output; \
 	done; \
-	ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/5-macro-clocks.odb NUM_CORES=$(ROUTE_CORES) \
-	  openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_macro_clocks.tcl 2>&1 | tee $(BUILD)/logs/7_eco_5.log; \
-	FINAL_INPUT=$(ECO_DIR)/5-macro-clocks.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
+	ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/7-macro-clocks.odb NUM_CORES=$(ROUTE_CORES) \
+	  openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_macro_clocks.tcl 2>&1 | tee $(BUILD)/logs/7_eco_7.log; \
+	FINAL_INPUT=$(ECO_DIR)/7-macro-clocks.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
 
 # hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC per mode, GDS
 views: $(BUILD)/final.gds

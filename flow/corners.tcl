@@ -14,11 +14,25 @@ foreach vt {LVT RVT SLVT} {
 foreach master $macro_masters {
   lappend fast_libs $platform_dir/lib/NLDM/$master.lib
 }
+
+# List the typical corner views (TT, 0.7 V, 25 C), for the hand-off views
+set typical_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend typical_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend typical_libs $platform_dir/lib/NLDM/$master.lib
+}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Load the views of the named corners
 proc read_corners {names} {
-  global slow_libs fast_libs platform_dir
+  global slow_libs fast_libs typical_libs platform_dir
   source $platform_dir/liberty_suppressions.tcl
   define_corners {*}$names
   foreach corner $names {

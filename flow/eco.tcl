@@ -51,26 +51,35 @@ proc report_slack {label} {
     }
   }
   append line [format ", hold TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  append line ", [sta::max_slew_violation_count] slew misses"
   puts $line
   return [tcl::mathfunc::min {*}$worst]
 }
 
 # Read the routed design with its parasitics at one corner
+# The parasitics come before the constraints, as in sign-off: the port delays take as reference
+# the register nearest the tree's mean arrival, and that register is chosen when the SDC is read.
+# Read before the parasitics, the SDC chose it on estimated wires; the passes of run 09 then saw
+# +39.8 ps of setup in func at the slow corner and +13.1 ps of hold in shift at the fast one,
+# where sign-off saw -69.2 ps and -23.4 ps.
 extract $eco_input $eco_dir/$pass.input.spef
 read_corners $corner
 read_db $eco_input
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/wenc_$mode.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells */HB*]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $eco_dir/$pass.input.spef
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/wenc_$mode.sdc
 puts "eco: $pass read $eco_input"
 set worst [report_slack before]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $pass before, $slew_misses slew and $cap_misses capacitance misses at the $corner corner"
 
 # Copy the database when there is nothing to mend
-if {$worst >= 0} {
+if {$worst >= 0 && $slew_misses == 0 && $cap_misses == 0} {
   file copy -force $eco_input $eco_output
   puts "eco: $pass meets its checks, so $eco_output is an unchanged copy"
   exit
@@ -88,7 +97,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The margins are small because the parasitics are the routed ones.
+# The margins are small because the parasitics are the routed ones. Slew is repaired at each
+# corner, since the fast Liberty's limit is the same 320 ps and the scan-enable tree, repaired
+# at the slow corner before routing, came out up to 328 ps at the fast one (runs/09).
+if {$slew_misses > 0 || $cap_misses > 0} {
+  repair_design -slew_margin 3 -cap_margin 3
+}
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 5
 }

@@ -104,12 +104,17 @@ proc flush_to_core {x y width height} {
 # Both are mirrored so that their pins, on the west edge of the master, face east into the
 # engine. Memory 0 (rings 0 and 2) is the northern one and memory 1 sits below it. The column
 # starts a tenth of the core width in, which leaves the western rows to the input coder.
+# Memory 0 stands one 2.16 um step above the middle, so that the two do not abut: abutting, the
+# wire to memory 0's read_data[0] pin on M4 came within spacing of memory 1's corner and left
+# one Metal Spacing marker that no router iteration could mend (runs/09). The step keeps both
+# on the grid that rows, M4 tracks and the macro pins share.
 set gen_width 33.25
 set gen_height 46.8
+set gen_gap 2.16
 set gen_x [expr {$core_x0 + 0.1 * ($core_x1 - $core_x0)}]
 set middle_y [expr {($core_y0 + $core_y1) / 2}]
 foreach index {0 1} {
-  set y [expr {$index == 0 ? $middle_y : $middle_y - $gen_height}]
+  set y [expr {$index == 0 ? $middle_y + $gen_gap : $middle_y - $gen_height}]
   lassign [flush_to_core $gen_x $y $gen_width $gen_height] x y
   place_macro -macro_name [[dict get $gen_memories $index] getName] -location [list $x $y] -orientation MY
 }

@@ -15,6 +15,29 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# Buffer the scan outputs
+# Stitching joins each scan_out port to its chain's last flop after buffer_ports ran, so the
+# port had no buffer of its own (sign-off's port_buffers, runs/09). Each gets a BUFx2 inside the
+# core next to its pin; the legalizer below puts it on a row.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set inset [expr {round(1.0 * $dbu)}]
+set scan_buffers 0
+foreach port [get_ports scan_out*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $port -buffer_name scan_out_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr scan_buffers
+}
+if {$scan_buffers != 16} {
+  error "place_repair: buffered $scan_buffers scan outputs, expected 16"
+}
+puts "place_repair: buffered $scan_buffers scan outputs"
+
 # Repair slew, capacitance and fanout
 # The 20% margins leave room for the wire that routing adds to the placement estimate.
 repair_design -slew_margin 20 -cap_margin 20

@@ -32,9 +32,9 @@ proc run_session {script settings} {
 }
 
 # Extract the parasitics
-# The kit has one set of extraction rules, so both corners get the same SPEF.
+# The kit has one set of extraction rules, so every corner gets the same SPEF.
 run_session extract.tcl [list EXTRACT_DB $views_input EXTRACT_SPEF $views/wenc.spef]
-foreach kit_corner {SS FF} {
+foreach kit_corner {SS TT FF} {
   file copy -force $views/wenc.spef $views/wenc_$kit_corner.spef
 }
 file delete $views/wenc.spef
@@ -57,7 +57,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $model_sdc
-foreach {corner kit_corner} {slow SS fast FF} {
+foreach {corner kit_corner} {slow SS typical TT fast FF} {
   run_session view_mode.tcl [list VIEW_CORNER $corner VIEW_DB $views_input VIEW_SPEF $views/wenc_$kit_corner.spef \
     VIEW_SDC $views/model_func.sdc VIEW_LIB $views/wenc_$kit_corner.lib]
 }
