@@ -103,6 +103,47 @@ foreach inst [$block getInsts] {
 if {$slew_misses > 0 || $cap_misses > 0} {
   repair_design -slew_margin 3 -cap_margin 3
 }
+# repair_design leaves nets that case analysis holds constant, and so the scan-enable tree in
+# both modes: in run 10, 11 scan-enable pins on one net of 69 loads, driven by a BUFx6f, stood
+# at up to 323 ps against 320 ps at SS after it. Each buffer that drives a pin still over its
+# limit takes the next larger size.
+set slew_misses [sta::max_slew_violation_count]
+if {$slew_misses > 0} {
+  set larger {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      error "eco: cannot find the pin $pin_name of a slew miss"
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+      puts "eco: $pass $name ($master) drives a slew miss and is no buffer, left to repair_design"
+      continue
+    }
+    set index [lsearch -exact $larger $size]
+    if {$index < 0 || $index + 1 >= [llength $larger]} {
+      puts "eco: $pass $name ($master) drives a slew miss and has no larger size"
+      continue
+    }
+    set new_master [[ord::get_db] findMaster [lindex $larger [expr {$index + 1}]]_ASAP7_75t_$flavour]
+    if {$new_master eq "NULL"} {
+      error "eco: no master [lindex $larger [expr {$index + 1}]]_ASAP7_75t_$flavour"
+    }
+    $inst swapMaster $new_master
+    puts "eco: $pass $name from $master to [$new_master getName] for slew"
+  }
+}
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 5
 }
@@ -124,6 +165,13 @@ foreach name [dict keys $before] {
   }
 }
 puts "eco: $pass [llength $changed] new or resized cells, $removed removed"
+# A repair that changed nothing leaves the routed database as it was: copy it rather than
+# route the whole layout again for no change.
+if {[llength $changed] == 0 && $removed == 0} {
+  file copy -force $eco_input $eco_output
+  puts "eco: $pass changed no cell, so $eco_output is an unchanged copy; misses left: see above"
+  exit
+}
 set new_list [open $reports/$pass.cells.txt w]
 foreach inst $changed {
   puts $new_list "[$inst getName] [[$inst getMaster] getName]"

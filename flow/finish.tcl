@@ -27,8 +27,28 @@ check_placement -verbose
 # Connect the supplies of the new cells
 global_connect
 
-# Count the cells by kind
+# Rename the nets that share an instance's name
+# The clock tree stage names its padding buffers and their output nets alike (clk_padN). In a
+# SPEF, a node NAME:N of such a net reads as pin N of the instance NAME, so the ECO sessions
+# dropped those nets' parasitics (STA-1652 on every clk_pad net, run 10) and timed the clock
+# branches behind them on wrong wires; a Verilog netlist also cannot declare a net and an
+# instance of one name. The net takes a suffix; no wire moves.
 set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "finish: cannot rename net $name, $new_name exists"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "finish: renamed $renamed nets that shared an instance's name"
+
+# Count the cells by kind
 set counts {decap 0 filler 0}
 foreach inst [$block getInsts] {
   switch -glob [[$inst getMaster] getName] {
