@@ -131,8 +131,10 @@ $(BUILD)/6_finish.odb: $(BUILD)/finish.sha
 # Each pass times one corner in one mode: setup and hold at the slow corner in func first, then
 # hold at the fast corner in func and in shift, then hold at the slow corner in shift, then func
 # at both corners again, since the shift passes pad the port paths that func also times. A pass
-# with nothing to mend copies its input. Each pass also mends slew and capacitance misses. The last pass checks that every macro hangs below a root
-# clock gate and moves any that hangs behind a register-level gate (runs/09). A pass that mends reruns the detailed router over the whole
+# with nothing to mend copies its input. Each pass also mends slew and capacitance misses. A
+# pass ahead of them (0) checks that every macro hangs below a root clock gate, moves one that
+# hangs behind a register-level gate (runs/09), and gives a macro that shares its clock net a
+# clock buffer of its own (runs/10). A pass that mends reruns the detailed router over the whole
 # layout, so it takes the router's thread count.
 ECO_PASSES := 1:slow:func 2:fast:func 3:fast:shift 4:slow:shift 5:slow:func 6:fast:func
 ECO_DIR := $(BUILD)/eco
@@ -141,13 +143,15 @@ eco: $(BUILD)/final.gds
 
 $(BUILD)/eco.sha: $(BUILD)/6_finish.odb FORCE
 	@STAMP_SETTINGS="$(ECO_PASSES)" $(STAMP) $@ $(BUILD)/6_finish.odb flow/settings.tcl flow/corners.tcl \
-	  flow/eco.tcl flow/eco_macro_clocks.tcl flow/extract.tcl flow/final.tcl flow/gds.py flow/layout_image.py \
+	  flow/eco.tcl flow/eco_macro_clocks.tcl flow/icg_views.tcl flow/extract.tcl flow/final.tcl flow/gds.py flow/layout_image.py \
 	  constraints/wenc_func.sdc constraints/wenc_shift.sdc
 
 $(BUILD)/final.gds: $(BUILD)/eco.sha
 	mkdir -p $(ECO_DIR) $(BUILD)/logs
 	rm -f $(ECO_DIR)/*.odb
-	input=$(BUILD)/6_finish.odb; \
+	ECO_INPUT=$(BUILD)/6_finish.odb ECO_OUTPUT=$(ECO_DIR)/0-macro-clocks.odb NUM_CORES=$(ROUTE_CORES) \
+	  openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_macro_clocks.tcl 2>&1 | tee $(BUILD)/logs/7_eco_0.log
+	input=$(ECO_DIR)/0-macro-clocks.odb; \
 	for pass in $(ECO_PASSES); do \
 	  IFS=: read -r number corner mode <<< "$$pass"; \
 	  output=$(ECO_DIR)/$$number-$$corner-$$mode.odb; \
@@ -155,9 +159,7 @@ $(BUILD)/final.gds: $(BUILD)/eco.sha
 	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_$$number.log; \
 	  input=$$output; \
 	done; \
-	ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/7-macro-clocks.odb NUM_CORES=$(ROUTE_CORES) \
-	  openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco_macro_clocks.tcl 2>&1 | tee $(BUILD)/logs/7_eco_7.log; \
-	FINAL_INPUT=$(ECO_DIR)/7-macro-clocks.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
+	FINAL_INPUT=$$input $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
 
 # hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC per mode, GDS
 views: $(BUILD)/final.gds

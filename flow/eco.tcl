@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/icg_views.tcl
 set_thread_count $thread_count
 
 # Choose the input, the output, the corner and the mode

@@ -10,8 +10,13 @@ set eco_dir [file dirname $eco_output]
 set pass [file rootname [file tail $eco_output]]
 set reports $eco_dir/reports
 file mkdir $reports
+source $flow_dir/corners.tcl
+read_corners slow
 read_db $eco_input
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 puts "eco_macro_clocks: $pass read $eco_input"
 
 # Classify a clock-network cell: a clock gate, a buffer or inverter, or anything else
@@ -76,6 +81,7 @@ proc register_leaves {net} {
 # trunk. A macro behind a register-level gate that synthesis inferred below the root gate is
 # clocked only when that gate's registers load (runs/09).
 set mended {}
+set moves {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm clk]
@@ -109,26 +115,96 @@ foreach inst [$block getInsts] {
   if {$best eq ""} {
     error "eco_macro_clocks: no register leaf below [$above getName] for [$inst getName]"
   }
+  lappend moves [list $inst $best]
+  puts [format "eco_macro_clocks: %s hangs behind %s on %s; it moves to %s below root gate %s, %.1f um from its register" \
+    [$inst getName] [$first_gate getName] [[$clock_pin getNet] getName] [$best getName] [$above getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Find the macros that share their clock net with other sinks
+# A macro's clock pin loads its net with 25 fF, fifty times a register's. In run 10 both generator
+# macros hung on the leaf of ten engine registers, 35 and 64 um away, and those registers' clock
+# pins reached 179 ps of slew at TT against the 60 ps limit. Such a macro gets a clock buffer of
+# its own beside its pin.
+set own_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  set sinks 0
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  foreach move $moves {
+    if {[lindex $move 0] eq $inst} {
+      set sinks 2
+    }
+  }
+  if {$sinks > 1} {
+    lappend own_buffers $inst
+    puts "eco_macro_clocks: [$inst getName] shares its clock net with [expr {$sinks - 1}] other sinks"
+  }
+}
+
+# Copy the database when every macro is right
+if {[llength $moves] == 0 && [llength $own_buffers] == 0} {
+  file copy -force $eco_input $eco_output
+  puts "eco_macro_clocks: $pass every macro hangs alone below a root gate, so $eco_output is an unchanged copy"
+  exit
+}
+
+# Open an incremental route and make the changes
+remove_fillers
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+foreach move $moves {
+  lassign $move inst best
+  set clock_pin [$inst findITerm clk]
   set old_net [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $best
   lappend mended $old_net $best
-  puts [format "eco_macro_clocks: moved %s from %s (behind %s) to %s below root gate %s, %.1f um from its register" \
-    [$inst getName] [$old_net getName] [$first_gate getName] [$best getName] [$above getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts "eco_macro_clocks: moved [$inst getName] from [$old_net getName] to [$best getName]"
+}
+foreach inst $own_buffers {
+  set clock_pin [$inst findITerm clk]
+  set old_net [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found x y
+  set pin [get_pins -quiet "[$inst getName]/clk"]
+  if {[llength $pin] != 1} {
+    error "eco_macro_clocks: cannot find the clock pin of [$inst getName] in the timer"
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pin -buffer_name macro_clock_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend mended $old_net [$clock_pin getNet]
+  puts "eco_macro_clocks: [$inst getName] gets its own clock buffer on [[$clock_pin getNet] getName], fed from [$old_net getName]"
 }
 
-# Copy the database when every macro is right
-if {[llength $mended] == 0} {
-  file copy -force $eco_input $eco_output
-  puts "eco_macro_clocks: $pass every macro hangs below a root gate, so $eco_output is an unchanged copy"
-  exit
+# Place the new buffers; every other cell is locked
+set locked {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $new_cells {
+  puts "eco_macro_clocks: [$inst getName] ([[$inst getMaster] getName]) placed at [$inst getLocation]"
 }
 
 # Reroute the nets that changed
-# The macros' clock pins moved, so the wires of both the old and the new net are redrawn.
-remove_fillers
-global_route -start_incremental
 foreach net [lsort -unique $mended] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/icg_views.tcl
 set_thread_count $thread_count
 
 # Read the final design, its parasitics and the mode's constraints
