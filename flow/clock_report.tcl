@@ -154,6 +154,7 @@ if {$corner eq "slow"} {
       continue
     }
     set times {}
+    set named {}
     foreach pin $flops {
       set time [mid_arrival $pin]
       if {$time eq ""} {
@@ -161,6 +162,11 @@ if {$corner eq "slow"} {
         continue
       }
       lappend times $time
+      lappend named [list $time [get_full_name $pin]]
+    }
+    set named [lsort -real -index 0 $named]
+    foreach item [concat [lrange $named 0 4] [lrange $named end-4 end]] {
+      puts [format "clock_report: %s %.1f ps at %s" $clock {*}$item]
     }
     lassign [spread $times] early late mean
     puts [format "clock_report: %s flops %d, insertion min %.1f max %.1f mean %.1f ps" \

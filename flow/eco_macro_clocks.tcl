@@ -184,6 +184,54 @@ foreach inst $own_buffers {
   puts "eco_macro_clocks: [$inst getName] gets its own clock buffer on [[$clock_pin getNet] getName], fed from [$old_net getName]"
 }
 
+# Pad the registers that share a leaf with a macro
+# The tree stage balanced those registers with the macros' 25 fF on their leaf, and so left them
+# early: in run 10 the registers of the engine leaf that both generator macros shared were at
+# 192.2 to 212.2 ps against a clk_core mean of 282.6 ps at SS, and the clock report's skew at
+# flops was 107.1 ps against 80. With the macros on buffers of their own the leaf drives less and
+# is earlier still, so its registers get four BUFx4f padding buffers in series (about 20 ps
+# each at SS, as the tree stage's padding buffers), which brings them near the mean. The macros
+# stay ahead of the padding.
+set pad_count 4
+set padded_leaves {}
+foreach inst $own_buffers {
+  set buffer_net [[$inst findITerm clk] getNet]
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [[[$iterm getInst] findITerm A] getNet]
+      dict set padded_leaves [$leaf getName] $leaf
+    }
+  }
+}
+dict for {leaf_name leaf} $padded_leaves {
+  set registers {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"} {
+      lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $registers]} continue
+  set x [expr {double($sum_x) / [llength $registers] / $dbu}]
+  set y [expr {double($sum_y) / [llength $registers] / $dbu}]
+  for {set i 0} {$i < $pad_count} {incr i} {
+    set pins [get_pins [lmap name $registers {string map {\\ {}} $name}]]
+    if {[llength $pins] != [llength $registers]} {
+      error "eco_macro_clocks: found [llength $pins] of [llength $registers] register clock pins on $leaf_name"
+    }
+    set old_net [[[ord::get_db_block] findITerm [lindex $registers 0]] getNet]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins -buffer_name macro_leaf_pad -location [list $x $y]
+    lappend mended $old_net [[[ord::get_db_block] findITerm [lindex $registers 0]] getNet]
+  }
+  puts "eco_macro_clocks: [llength $registers] registers on $leaf_name padded by $pad_count buffers"
+}
+
 # Place the new buffers; every other cell is locked
 set locked {}
 set new_cells {}
