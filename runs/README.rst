@@ -5,8 +5,8 @@ One row a run that decided something; the record beside it gives the
 diagnosis. WNS and TNS are setup at SS under the func SDC; hold is in func at the
 corner named. Run 05 is at placement estimates and run 06 at global-route
 estimates, on a scratch clock tree of the previous netlist. Run 08 stopped in
-detailed routing (global-route figures); run 09's figures are signoff's, hold
-in shift.
+detailed routing (global-route figures); the figures of runs 09 and later are
+signoff's, hold in shift.
 
 ====  ===================  ========  ====  ===========  ========  =====  =========  ========================
 run   stage reached        WNS (ps)  TNS   hold (ps)    overflow  DRC    cell um2   record
@@ -20,6 +20,7 @@ run   stage reached        WNS (ps)  TNS   hold (ps)    overflow  DRC    cell um
 07    clock tree           +2.5      0     -34.5 FF     n/a       n/a    5,874      07-scan-domains
 08    detailed route       +9.7 GR   0     +19.7 SS     0         13     n/a        08-trunk-width
 09    GDS, sign-off        -69.2     -69.2 -31.3 SS     0         1      5,726      09-first-full-pass
+10    GDS, sign-off        +48.5     0     -40.8 SS     0         0      5,758      10-second-full-pass
 ====  ===================  ========  ====  ===========  ========  =====  =========  ========================
 
 Cell area is standard cells after the stage, macros (9,113 um2) aside.

@@ -4,14 +4,15 @@ wenc,bench_idle_end_ns,16527.2
 wenc,bench_idle_start_ns,12891.2
 wenc,bench_workload_end_ns,17547.8
 wenc,bench_workload_start_ns,11032.1
-wenc,cell_area_um2,5726.4
+wenc,cell_area_um2,5757.77
 wenc,core_area_um2,29042.4
 wenc,die_area_um2,30576.5
 wenc,excepted_endpoints,0
 wenc,exceptions,4
-wenc,hold_slack_ns,-0.031269
+wenc,hold_slack_ns,-0.040761
 wenc,period_ns,0.909
-wenc,setup_slack_ns,-0.069248
+wenc,power_mw,57.0075
+wenc,setup_slack_ns,0.048519
 wenc,synth_cells,38511
 wenc,timed_endpoints,21020
-wenc,wire_length_um,286147
+wenc,wire_length_um,286500
