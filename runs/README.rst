@@ -21,6 +21,7 @@ run   stage reached        WNS (ps)  TNS   hold (ps)    overflow  DRC    cell um
 08    detailed route       +9.7 GR   0     +19.7 SS     0         13     n/a        08-trunk-width
 09    GDS, sign-off        -69.2     -69.2 -31.3 SS     0         1      5,726      09-first-full-pass
 10    GDS, sign-off        +48.5     0     -40.8 SS     0         0      5,758      10-second-full-pass
+11    GDS, sign-off        +9.8      0     +4.8 FF      0         0      5,761      11-macro-clock-pass
 ====  ===================  ========  ====  ===========  ========  =====  =========  ========================
 
 Cell area is standard cells after the stage, macros (9,113 um2) aside.

@@ -7,16 +7,14 @@ information and 4 parity block columns of 256 x 256 circulants), codes the
 parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
 with 18 SRAM macros and about 38,500 standard cells at synthesis. It is **not
-signed off**: the second full pass (run 10) reached a routed, filled GDS
-with no routing marker and a complete `signoff run` in both modes, whose
-verdict is SIGNOFF FAIL on two misses: hold in shift on the AXI4-Lite inputs
-(-40.8 ps at SS) and clock-pin slew at 10 engine registers that share a leaf
-with both generator macros (179 ps at TT against 60). The gate-level
-simulations, both equivalence checks, power and IR drop now pass. The flow
-fixes for both misses are committed and described in `runs/10-second-full-pass.rst`.
-Every miss is listed in `signoff/pending` with its figure.
+signed off**: the latest pass (run 11) reached a routed, filled GDS with no
+routing marker and a complete `signoff run` in both modes with every check
+passing but one, `clocks`: clock-pin slew at TT is 64.5 ps against 60 ps at
+2 engine registers behind a padding buffer of the ECO stage. Timing, the
+gate-level simulations, both equivalence checks, DRC, LVS, power and IR drop
+pass. The open item is listed in `signoff/pending` with its figure.
 
-![Final layout](runs/10-final-layout.png)
+![Final layout](runs/11-final-layout.png)
 
 The RTL is frozen at commit 00f78c1 (specification, RTL freeze).
 
@@ -34,23 +32,23 @@ typical-only SRAM views is an estimate.
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | sustained rate | 896 cycles per codeword | 896 (`FIGURE cycles_per_codeword`) | bench `test=workload` | met on the RTL |
-| testbench | all runs pass | 11 of 11 on the RTL, on the synthesized and on the final netlist, from three random starts and all ones | run 10 (`bench`, `gatesim`) | met |
-| coverage | 90% of lines and branches | 100% lines, 99.16% branches | runs/04, run 10 | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | runs/04, run 10 | met, 3 survivors listed |
-| equivalence, final to synthesized and to the RTL | proved | `equiv` and `rtl` pass | run 10 | met |
+| testbench | all runs pass | 11 of 11 on the RTL, on the synthesized and on the final netlist, from three random starts and all ones | run 11 (`bench`, `gatesim`) | met |
+| coverage | 90% of lines and branches | 100% lines, 99.16% branches | runs/04, run 11 | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | runs/04, run 11 | met, 3 survivors listed |
+| equivalence, final to synthesized and to the RTL | proved | `equiv` and `rtl` pass | run 11 | met |
 | cells at synthesis | about 48,000 | 38,529 (K = 8) | runs/01 | K = 16 gives 57,554 |
-| utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03 | met; 51.7% at the end (run 10) |
-| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +48.5 ps | run 10, signoff | met |
-| hold at SS, TT and FF | no violation | func: +19.6 ps SS, +14.6 ps TT, +4.8 ps FF; shift: -40.8 ps SS, -31.0 ps TT, -28.6 ps FF, 120 to 138 endpoints (AXI4-Lite inputs) | run 10, signoff | **open** |
-| clocks (tree, slew, port registers) | signoff `clocks` | 11 of 13 items: clock-pin slew at TT 179.0 ps (limit 60) at 10 engine registers on the generator macros' leaf | run 10 | **open** |
-| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 107.1 / 10.5 ps, insertion 299.3 / 332.2 ps, macros 19.4 ps off the flop mean, hold cells 7.1% | run 10, `make clock-report-final` | **open** (skew) |
-| scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360; shift simulation of the final netlist, 0 wrong bits | run 10, `make scan-shift` | met |
-| no unknown control output after reset | none | none (Icarus, both resets low at start) | run 10, `make fourstate` | met |
+| utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03 | met; 51.7% at the end (run 11) |
+| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +9.8 ps | run 11, signoff | met |
+| hold at SS, TT and FF | no violation | +19.6 ps SS, +13.7 ps TT, +4.8 ps FF in func and in shift | run 11, signoff | met |
+| clocks (tree, slew, port registers) | signoff `clocks` | 11 of 13 items: clock-pin slew at TT 64.5 ps (limit 60) at 2 engine registers | run 11 | **open** |
+| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 53.8 / 10.5 ps, insertion 299.3 / 332.2 ps, macros 55.5 ps off the flop mean, hold cells 7.1% | run 11, `flow/clock_report.tcl` | met |
+| scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360; shift simulation of the final netlist, 0 wrong bits | run 11, `make scan-shift` | met |
+| no unknown control output after reset | none | none (Icarus, both resets low at start) | run 11, `make fourstate` | met |
 | idle power | 15% of full load | 3.26% of standard-cell power (estimate, typical views) | run 10, `make power-ratio` | met |
-| SLVT share | 25% of cells | 2.3% of cells, 4.0% of area | run 10, `make cell-mix` | met |
-| routing | no marker | 0 markers | run 10 | met |
-| DRC, LVS | kit deck clean | DRC 3 of 3, LVS 7 of 7 items pass | run 10, signoff | met (the macros have no layout in the kit) |
-| power, static IR drop | 2% per rail | 57.0 mW at the workload (40.6 mW in the SRAM macros), 0.88% drop (estimates: typical-only SRAM views) | run 10, signoff | met |
+| SLVT share | 25% of cells | 2.3% of cells, 4.0% of area | run 11, `make cell-mix` | met |
+| routing | no marker | 0 markers | run 11 | met |
+| DRC, LVS | kit deck clean | DRC 3 of 3, LVS 7 of 7 items pass | run 11, signoff | met (the macros have no layout in the kit) |
+| power, static IR drop | 2% per rail | 57.0 mW at the workload (40.6 mW in the SRAM macros), 0.75% drop (estimates: typical-only SRAM views) | run 11, signoff | met |
 
 Timing figures are signoff's, on its own extraction at each corner; figures
 that rest on the typical-only SRAM views are estimates.
