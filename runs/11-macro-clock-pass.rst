@@ -72,10 +72,15 @@ utilization 51.7%, 42,026 cells, 5,760.9 um2); clock report PASS at SS on
 extracted parasitics: clk_core insertion 299.3 ps, skew at flops 53.8 ps
 (107.1 ps in run 10), clk_ctrl insertion 332.2 ps, skew 10.5 ps, macros
 55.5 ps off the flop mean (limit 80), 4,051 hold cells, 7.1% of cell area.
-The clock report figures come from ``flow/clock_report.tcl`` run by hand on
-the final database while ``make signoff`` was still running the power ratio,
-which comes before it in the list. The power ratio and the views of this
-database had not finished when the session ended; the last power ratio is run
-10's, 3.26% of standard-cell power (an estimate on typical views).
+Power ratio PASS: 3.25% (15.954 mW sustained, 0.519 mW idle in standard
+cells; an estimate on typical views with typical-only SRAM views). The clock
+report figures come from ``flow/clock_report.tcl`` run by hand on the final
+database while ``make signoff`` was still running the power ratio, which
+comes before it in the list. The views of this database had not finished when
+the session ended.
+
+With run 10's stale row removed from ``signoff/pending``, ``signoff run
+--only slack,clocks`` on the same database gives slack PASS (36 of 36) and
+clocks OPEN, the pending row.
 
 .. image:: 11-final-layout.png

@@ -44,7 +44,7 @@ typical-only SRAM views is an estimate.
 | clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 53.8 / 10.5 ps, insertion 299.3 / 332.2 ps, macros 55.5 ps off the flop mean, hold cells 7.1% | run 11, `flow/clock_report.tcl` | met |
 | scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360; shift simulation of the final netlist, 0 wrong bits | run 11, `make scan-shift` | met |
 | no unknown control output after reset | none | none (Icarus, both resets low at start) | run 11, `make fourstate` | met |
-| idle power | 15% of full load | 3.26% of standard-cell power (estimate, typical views) | run 10, `make power-ratio` | met |
+| idle power | 15% of full load | 3.25% of standard-cell power (15.954 mW sustained, 0.519 mW idle; estimate, typical views) | run 11, `make power-ratio` | met |
 | SLVT share | 25% of cells | 2.3% of cells, 4.0% of area | run 11, `make cell-mix` | met |
 | routing | no marker | 0 markers | run 11 | met |
 | DRC, LVS | kit deck clean | DRC 3 of 3, LVS 7 of 7 items pass | run 11, signoff | met (the macros have no layout in the kit) |
