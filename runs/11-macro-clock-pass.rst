@@ -76,8 +76,12 @@ Power ratio PASS: 3.25% (15.954 mW sustained, 0.519 mW idle in standard
 cells; an estimate on typical views with typical-only SRAM views). The clock
 report figures come from ``flow/clock_report.tcl`` run by hand on the final
 database while ``make signoff`` was still running the power ratio, which
-comes before it in the list. The views of this database had not finished when
-the session ended.
+comes before it in the list; ``make signoff`` then ran it too and gave the
+same figures, and at TT a clock-pin slew of 64.5 ps at
+``u_parity_engine.snap_low`` (limit 60, FAIL, as sign-off) and 16.1 ps in
+clk_ctrl. ``make views`` ran to its end: LEF, netlist, SPEF and Liberty at
+SS, TT and FF (a session each, from the func SDC without a driving cell),
+the SDC of each mode and the GDS, in ``build/wenc/views``.
 
 With run 10's stale row removed from ``signoff/pending``, ``signoff run
 --only slack,clocks`` on the same database gives slack PASS (36 of 36) and

@@ -41,7 +41,7 @@ typical-only SRAM views is an estimate.
 | setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +9.8 ps | run 11, signoff | met |
 | hold at SS, TT and FF | no violation | +19.6 ps SS, +13.7 ps TT, +4.8 ps FF in func and in shift | run 11, signoff | met |
 | clocks (tree, slew, port registers) | signoff `clocks` | 11 of 13 items: clock-pin slew at TT 64.5 ps (limit 60) at 2 engine registers | run 11 | **open** |
-| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 53.8 / 10.5 ps, insertion 299.3 / 332.2 ps, macros 55.5 ps off the flop mean, hold cells 7.1% | run 11, `flow/clock_report.tcl` | met |
+| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 53.8 / 10.5 ps, insertion 299.3 / 332.2 ps, macros 55.5 ps off the flop mean, hold cells 7.1%; clock-pin slew at TT 64.5 / 16.1 ps (limit 60) | run 11, `make clock-report-final` | **open** (slew at TT) |
 | scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360; shift simulation of the final netlist, 0 wrong bits | run 11, `make scan-shift` | met |
 | no unknown control output after reset | none | none (Icarus, both resets low at start) | run 11, `make fourstate` | met |
 | idle power | 15% of full load | 3.25% of standard-cell power (15.954 mW sustained, 0.519 mW idle; estimate, typical views) | run 11, `make power-ratio` | met |
