@@ -192,7 +192,13 @@ foreach inst $own_buffers {
 # is earlier still, so its registers get four BUFx4f padding buffers in series (about 20 ps
 # each at SS, as the tree stage's padding buffers), which brings them near the mean. The macros
 # stay ahead of the padding.
+# Each insertion goes between the previous pad and the registers, so the last pad drives all of
+# them. In run 11 that last pad was a BUFx4f, 30 and 45 um from the two farthest registers, whose
+# clock pins reached 61.9 and 64.5 ps of slew at TT against the 60 ps limit. On run 11's routed
+# wires and extracted parasitics, a BUFx12f in its place gave 45.8 and 49.0 ps (BUFx6f 52.9 and
+# 55.8 ps, BUFx16f 44.7 and 47.9 ps), so the last pad is a BUFx12f.
 set pad_count 4
+set last_pad_cell BUFx12f_ASAP7_75t_SL
 set padded_leaves {}
 foreach inst $own_buffers {
   set buffer_net [[$inst findITerm clk] getNet]
@@ -226,10 +232,11 @@ dict for {leaf_name leaf} $padded_leaves {
       error "eco_macro_clocks: found [llength $pins] of [llength $registers] register clock pins on $leaf_name"
     }
     set old_net [[[ord::get_db_block] findITerm [lindex $registers 0]] getNet]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins -buffer_name macro_leaf_pad -location [list $x $y]
+    set pad_cell [expr {$i == $pad_count - 1 ? $last_pad_cell : "BUFx4f_ASAP7_75t_SL"}]
+    insert_buffer -buffer_cell $pad_cell -load_pins $pins -buffer_name macro_leaf_pad -location [list $x $y]
     lappend mended $old_net [[[ord::get_db_block] findITerm [lindex $registers 0]] getNet]
   }
-  puts "eco_macro_clocks: [llength $registers] registers on $leaf_name padded by $pad_count buffers"
+  puts "eco_macro_clocks: [llength $registers] registers on $leaf_name padded by $pad_count buffers, the last a $last_pad_cell"
 }
 
 # Place the new buffers; every other cell is locked
