@@ -12,7 +12,10 @@ routing marker and a complete `signoff run` in both modes with every check
 passing but one, `clocks`: clock-pin slew at TT is 64.5 ps against 60 ps at
 2 engine registers behind a padding buffer of the ECO stage. Timing, the
 gate-level simulations, both equivalence checks, DRC, LVS, power and IR drop
-pass. The open item is listed in `signoff/pending` with its figure.
+pass. The open item is listed in `signoff/pending` with its figure. The ECO
+stage's last padding buffer is now a BUFx12f (commit 176043c), which gave
+49.0 ps at the worst of those pins on run 11's routed parasitics; no routed
+run through sign-off has been made with it yet.
 
 ![Final layout](runs/11-final-layout.png)
 
