@@ -19,7 +19,7 @@ RTL := rtl/wenc_pkg.sv $(filter-out rtl/wenc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
-  fourstate scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff
+  check-sdc fourstate scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff
 
 # model and testbench
 cases:
@@ -209,6 +209,19 @@ $(BUILD)/final.spef: $(BUILD)/final.gds
 clock-report-final: $(BUILD)/final.spef
 	REPORT_DB=$(BUILD)/final.odb REPORT_SPEF=$(BUILD)/final.spef $(OPENROAD) flow/clock_report.tcl
 	REPORT_DB=$(BUILD)/final.odb REPORT_SPEF=$(BUILD)/final.spef CLOCK_CORNER=typical $(OPENROAD) flow/clock_report.tcl
+
+# the flow SDC against the functional one, then once against a copy with one hold margin
+# changed, which must fail
+SDC_DRIFT := build/tests/sdc_mirror/flow_hold_drift.sdc
+
+check-sdc:
+	bash tests/sdc_mirror.sh
+	mkdir -p $(dir $(SDC_DRIFT))
+	sed 's/-hold 10 \[get_clocks clk_ctrl\]/-hold 5 [get_clocks clk_ctrl]/' constraints/wenc_flow.sdc > $(SDC_DRIFT)
+	! cmp -s constraints/wenc_flow.sdc $(SDC_DRIFT)
+	if bash tests/sdc_mirror.sh constraints/wenc_func.sdc $(SDC_DRIFT); then \
+	  echo "check-sdc: FAIL: the drifted copy passed"; exit 1; \
+	else echo "check-sdc: the drifted copy failed, as it must"; fi
 
 # checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb

@@ -58,11 +58,12 @@ that rest on the typical-only SRAM views are estimates.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It checks the reference model, runs
-`signoff run signoff/wenc.toml --only lock,design,bench`, synthesizes the
+The test command is `bash .ci/run`. It checks the reference model, holds
+the flow SDC to the functional SDC less its case analysis (`make check-sdc`), runs
+`signoff run signoff/wenc.toml --only lock,design,bench,coverage,mutants`, synthesizes the
 block, takes it through floorplan and placement, runs `signoff run --early` on
 the placed database and holds the placement to the floorplan and scan
-targets. It takes about 15 minutes.
+targets. It took 1,005 s on the last landed commit that CI ran.
 
 Other targets:
 
@@ -70,6 +71,7 @@ Other targets:
 |---|---|
 | `make cases` | regenerates the test vectors in `tests/cases/` from the model |
 | `make check-model` | the model's self-checks |
+| `make check-sdc` | the flow SDC against the functional SDC less its two case-analysis lines, then once against a copy with one hold margin changed, which must fail |
 | `make bench` | the testbench through `signoff` |
 | `make synth` | synthesis into `build/wenc/synth/` |
 | `make floorplan`, `make place` | the floorplan, scan and placement stages |
