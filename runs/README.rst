@@ -22,6 +22,7 @@ run   stage reached        WNS (ps)  TNS   hold (ps)    overflow  DRC    cell um
 09    GDS, sign-off        -69.2     -69.2 -31.3 SS     0         1      5,726      09-first-full-pass
 10    GDS, sign-off        +48.5     0     -40.8 SS     0         0      5,758      10-second-full-pass
 11    GDS, sign-off        +9.8      0     +4.8 FF      0         0      5,761      11-macro-clock-pass
+12    signed off, clean    +42.7     0     +4.8 FF      0         0      5,761      12-clean-checkout
 ====  ===================  ========  ====  ===========  ========  =====  =========  ========================
 
 Cell area is standard cells after the stage, macros (9,113 um2) aside.

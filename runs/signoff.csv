@@ -4,15 +4,15 @@ wenc,bench_idle_end_ns,16527.2
 wenc,bench_idle_start_ns,12891.2
 wenc,bench_workload_end_ns,17547.8
 wenc,bench_workload_start_ns,11032.1
-wenc,cell_area_um2,5760.91
+wenc,cell_area_um2,5761.16
 wenc,core_area_um2,29042.4
 wenc,die_area_um2,30576.5
 wenc,excepted_endpoints,0
 wenc,exceptions,4
-wenc,hold_slack_ns,0.004774
+wenc,hold_slack_ns,0.004775
 wenc,period_ns,0.909
-wenc,power_mw,57.0452
-wenc,setup_slack_ns,0.00977
+wenc,power_mw,57.0475
+wenc,setup_slack_ns,0.042658
 wenc,synth_cells,38511
 wenc,timed_endpoints,21020
 wenc,wire_length_um,286544

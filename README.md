@@ -6,18 +6,15 @@ computes the parity of a systematic QC-LDPC code of 8,192 bits (28
 information and 4 parity block columns of 256 x 256 circulants), codes the
 parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
-with 18 SRAM macros and about 38,500 standard cells at synthesis. It is **not
-signed off**: the latest pass (run 11) reached a routed, filled GDS with no
-routing marker and a complete `signoff run` in both modes with every check
-passing but one, `clocks`: clock-pin slew at TT is 64.5 ps against 60 ps at
-2 engine registers behind a padding buffer of the ECO stage. Timing, the
-gate-level simulations, both equivalence checks, DRC, LVS, power and IR drop
-pass. The open item is listed in `signoff/pending` with its figure. The ECO
-stage's last padding buffer is now a BUFx12f (commit 176043c), which gave
-49.0 ps at the worst of those pins on run 11's routed parasitics; no routed
-run through sign-off has been made with it yet.
+with 18 SRAM macros and about 38,500 standard cells at synthesis. It is
+**signed off**: run 12, one `make signoff` from a clean checkout of commit
+edb95db with an empty build folder, went from synthesis to a routed, filled
+GDS and ended with `SIGNOFF PASS` (28 checks pass in both modes at SS, TT and
+FF), `signoff/pending` empty, and every project script and hand-off view
+made (runs/12-clean-checkout.rst). Power and IR drop, and timing through the
+SRAM macros, are estimates: the kit's SRAM views are typical only.
 
-![Final layout](runs/11-final-layout.png)
+![Final layout](runs/12-final-layout.png)
 
 The RTL is frozen at commit 00f78c1 (specification, RTL freeze).
 
@@ -35,23 +32,23 @@ typical-only SRAM views is an estimate.
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | sustained rate | 896 cycles per codeword | 896 (`FIGURE cycles_per_codeword`) | bench `test=workload` | met on the RTL |
-| testbench | all runs pass | 11 of 11 on the RTL, on the synthesized and on the final netlist, from three random starts and all ones | run 11 (`bench`, `gatesim`) | met |
-| coverage | 90% of lines and branches | 100% lines, 99.16% branches | runs/04, run 11 | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | runs/04, run 11 | met, 3 survivors listed |
-| equivalence, final to synthesized and to the RTL | proved | `equiv` and `rtl` pass | run 11 | met |
+| testbench | all runs pass | 11 of 11 on the RTL, on the synthesized and on the final netlist, from three random starts and all ones | run 12 (`bench`, `gatesim`) | met |
+| coverage | 90% of lines and branches | 100% lines, 99.16% branches | runs/04, run 12 | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | runs/04, run 12 | met, 3 survivors listed |
+| equivalence, final to synthesized and to the RTL | proved | `equiv` and `rtl` pass | run 12 | met |
 | cells at synthesis | about 48,000 | 38,529 (K = 8) | runs/01 | K = 16 gives 57,554 |
-| utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03 | met; 51.7% at the end (run 11) |
-| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +9.8 ps | run 11, signoff | met |
-| hold at SS, TT and FF | no violation | +19.6 ps SS, +13.7 ps TT, +4.8 ps FF in func and in shift | run 11, signoff | met |
-| clocks (tree, slew, port registers) | signoff `clocks` | 11 of 13 items: clock-pin slew at TT 64.5 ps (limit 60) at 2 engine registers | run 11 | **open** |
-| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 53.8 / 10.5 ps, insertion 299.3 / 332.2 ps, macros 55.5 ps off the flop mean, hold cells 7.1%; clock-pin slew at TT 64.5 / 16.1 ps (limit 60) | run 11, `make clock-report-final` | **open** (slew at TT) |
-| scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360; shift simulation of the final netlist, 0 wrong bits | run 11, `make scan-shift` | met |
-| no unknown control output after reset | none | none (Icarus, both resets low at start) | run 11, `make fourstate` | met |
-| idle power | 15% of full load | 3.25% of standard-cell power (15.954 mW sustained, 0.519 mW idle; estimate, typical views) | run 11, `make power-ratio` | met |
-| SLVT share | 25% of cells | 2.3% of cells, 4.0% of area | run 11, `make cell-mix` | met |
-| routing | no marker | 0 markers | run 11 | met |
-| DRC, LVS | kit deck clean | DRC 3 of 3, LVS 7 of 7 items pass | run 11, signoff | met (the macros have no layout in the kit) |
-| power, static IR drop | 2% per rail | 57.0 mW at the workload (40.6 mW in the SRAM macros), 0.75% drop (estimates: typical-only SRAM views) | run 11, signoff | met |
+| utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03, run 12 | met; 51.7% at the end (run 12) |
+| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +42.7 ps (+171.2 TT, +233.5 FF) | run 12, signoff | met |
+| hold at SS, TT and FF | no violation | +19.5 ps SS, +14.6 ps TT, +4.8 ps FF in func and in shift | run 12, signoff | met |
+| clocks (tree, slew, port registers) | signoff `clocks` | 13 of 13 items; clock-pin slew at TT 50.8 ps (limit 60); port skew at SS 22.8 ps core (limit 45.5), 7.2 ps control (limit 90.9) | run 12 | met |
+| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 53.8 / 10.5 ps, insertion 299.3 / 332.2 ps, macros 61.0 ps off the flop mean, hold cells 7.1%; clock-pin slew at TT 50.8 / 16.1 ps (limit 60) | run 12, `make clock-report-final` | met |
+| scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360; shift simulation of the final netlist, 0 wrong bits | run 12, `make scan-shift` | met |
+| no unknown control output after reset | none | none (Icarus, both resets low at start) | run 12, `make fourstate` | met |
+| idle power | 15% of full load | 3.25% of standard-cell power (15.958 mW sustained, 0.519 mW idle; estimate, typical views) | run 12, `make power-ratio` | met |
+| SLVT share | 25% of cells | 2.3% of cells, 4.0% of area | run 12, `make cell-mix` | met |
+| routing | no marker | 0 markers | run 12 | met |
+| DRC, LVS | kit deck clean | DRC 3 of 3, LVS 7 of 7 items pass | run 12, signoff | met (the macros have no layout in the kit) |
+| power, static IR drop | 2% per rail | 57.05 mW at the workload (40.59 mW in the SRAM macros), 0.75% drop (estimates: typical-only SRAM views) | run 12, signoff | met |
 
 Timing figures are signoff's, on its own extraction at each corner; figures
 that rest on the typical-only SRAM views are estimates.
@@ -63,7 +60,7 @@ the flow SDC to the functional SDC less its case analysis (`make check-sdc`), ru
 `signoff run signoff/wenc.toml --only lock,design,bench,coverage,mutants`, synthesizes the
 block, takes it through floorplan and placement, runs `signoff run --early` on
 the placed database and holds the placement to the floorplan and scan
-targets. It took 1,005 s on the last landed commit that CI ran.
+targets. It took 1,005 s at commit caa21c3.
 
 Other targets:
 
@@ -85,6 +82,10 @@ Other targets:
 | `make fourstate`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts |
 
 Each stage is redone when the content of its inputs changes.
+
+`make -j2 signoff` from a clean checkout with an empty build folder took 187
+minutes on 15 cores, with 4 threads a stage and 12 for detailed routing and
+the ECO stage (run 12).
 
 ## Tools
 
