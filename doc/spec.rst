@@ -537,11 +537,10 @@ freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 00f78c1, the last change to ``rtl/``. The first
-full pass (run 09) called for no change to it: the synthesized netlist passes
-every bench run at gate level, and the final netlist's failures trace to the
-clock-tree stage; the rtl check's remaining differences are judged again
-after the rerun. Its synthesis
+The RTL is frozen at commit 00f78c1, the last change to ``rtl/``. No full
+pass called for a change to it (runs 09 to 12): the final netlist of run 12,
+signed off from a clean checkout, passes every bench run at gate level and
+both equivalence checks (``gatesim``, ``equiv``, ``rtl``). Its synthesis
 (``make synth``) gives 38,529 cells, of which 4,561 flops, with 4,849.7 um2 of
 standard cells as OpenROAD reads the netlist and 9,113.2 um2 of macros by
 their LEF outlines. At 48% and 1.6:1 the core target is 29,089 um2, and
