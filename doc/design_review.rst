@@ -88,8 +88,9 @@ First review
        ``insert_buffer -load_pins`` to one target per domain, the arrival of
        its deepest sink.
      - ``make clock-report``: at placement estimates 36.8 ps of skew in
-       ``clk_core`` and 8.0 ps in ``clk_ctrl`` (run 05); the routed database's
-       report is still open.
+       ``clk_core`` and 8.0 ps in ``clk_ctrl`` (run 05); ``make
+       clock-report-final`` on the routed database of run 12: 53.8 ps and
+       10.5 ps at SS on extracted parasitics (limit 80).
    * - R7
      - 40 + 6,912 bits is 217.25 words of 32 bits, so the header cannot pass
        through the rate-32/33 coder.
@@ -110,7 +111,8 @@ First review
      - minor
      - Clock buffers and the root gates may use SLVT and are sized ICGx4.
      - ``make clock-report``: 344.7 ps of insertion at placement estimates
-       (run 05); the routed figure is still open.
+       (run 05); ``make clock-report-final`` on the routed database of run
+       12: 299.3 ps in ``clk_core`` and 332.2 ps in ``clk_ctrl`` at SS.
 
 Second review
 -------------
