@@ -224,8 +224,18 @@ check-sdc:
 	else echo "check-sdc: the drifted copy failed, as it must"; fi
 
 # checks of the placed design
+# The check also runs on a copy of the floorplan whose die is one site wider, and must fail there.
+OUTLINE_DRIFT := $(BUILD)/tests/outline_drift.odb
+
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
+	mkdir -p $(dir $(OUTLINE_DRIFT))
+	DRIFT_INPUT=$(BUILD)/2_floorplan.odb DRIFT_OUTPUT=$(OUTLINE_DRIFT) $(OPENROAD) tests/outline_drift.tcl
+	if FLOORPLAN_DB=$(OUTLINE_DRIFT) $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_drift.log 2>&1; then \
+	  echo "check-floorplan: FAIL: the drifted outline passed"; exit 1; \
+	elif grep -q '^FAIL outline floorplan' $(BUILD)/logs/check_floorplan_drift.log; then \
+	  echo "check-floorplan: the drifted outline failed, as it must"; \
+	else echo "check-floorplan: FAIL: the drifted outline failed for another reason"; exit 1; fi
 
 check-place: $(BUILD)/3_place.odb
 	$(OPENROAD) flow/check_place.tcl

@@ -531,8 +531,8 @@ Area budget
 
 The macros take 2 x 33.25 x 46.8 + 16 x 8.93 x 42.0 = 9,112 um2. With about
 6,500 um2 of standard cells the core is about 32,600 um2 at 48%, or about
-228 x 143 um at 1.6:1. The die is resized from the synthesized area at RTL
-freeze.
+228 x 143 um at 1.6:1. The outline was sized again from the synthesized area
+at RTL freeze, as the next section derives, and is fixed from then on.
 
 RTL freeze
 ~~~~~~~~~~
@@ -543,11 +543,24 @@ signed off from a clean checkout, passes every bench run at gate level and
 both equivalence checks (``gatesim``, ``equiv``, ``rtl``). Its synthesis
 (``make synth``) gives 38,529 cells, of which 4,561 flops, with 4,849.7 um2 of
 standard cells as OpenROAD reads the netlist and 9,113.2 um2 of macros by
-their LEF outlines. At 48% and 1.6:1 the core target is 29,089 um2, and
-``flow/floorplan.tcl`` rounds the die to 221.184 x 138.240 um (a whole number
-of 2.16 um steps high, 2.16 um margins), a core of 29,042.4 um2 at 48.08%.
-A later change to the RTL reopens synthesis and the floorplan, and every
-stage after them.
+their LEF outlines. At 48% and 1.6:1 the core target is 29,089 um2. Rounded
+to a whole number of 2.16 um steps high, with 2.16 um margins and the width a
+multiple of 0.432 um, this gives the frozen outline:
+
+===========  =======================================  ==========================
+Item         Figure                                   Note
+===========  =======================================  ==========================
+Die          221.184 x 138.240 um                     30,576.5 um2, 1.600:1
+Core         (2.160, 2.160) to (219.024, 136.080) um  29,042.4 um2
+Utilization  48.08%                                   cells and macros at freeze
+===========  =======================================  ==========================
+
+``flow/floorplan.tcl`` sets this outline as fixed figures, so that a change to
+the netlist no longer moves it, and ``make check-floorplan`` fails on any die
+or core that differs from it (the target also runs the check once on a copy
+whose die is one site wider, which must fail). The sign-off limits hold the
+die area to at most 30,577 um2. A later change to the RTL reopens synthesis
+and every stage after it, but not the outline.
 
 Timing budget
 ~~~~~~~~~~~~~

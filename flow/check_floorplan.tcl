@@ -55,7 +55,25 @@ set core [$floorplan getCoreArea]
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
 item utilization [expr {abs($utilization - 48.0) <= 1.0}] [format "%.2f%% of the core, target 48 +- 1" $utilization]
 
-# Check the outline
+# Check the outline against the one frozen with the RTL
+# Die 221.184 x 138.240 um with a core inset by 2.16 um, on the floorplan and on the placed design.
+set frozen_die {0 0 221.184 138.240}
+set frozen_core {2.16 2.16 219.024 136.080}
+proc box_um {box} {
+  global dbu
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}]
+}
+foreach {label db_block} [list floorplan $floorplan placed $block] {
+  set die [box_um [$db_block getDieArea]]
+  set core [box_um [$db_block getCoreArea]]
+  set frozen 1
+  foreach value [concat $die $core] target [concat $frozen_die $frozen_core] {
+    if {abs($value - $target) > 0.0005} {
+      set frozen 0
+    }
+  }
+  item "outline $label" $frozen "die ($die), core ($core), frozen die ($frozen_die), core ($frozen_core)"
+}
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]

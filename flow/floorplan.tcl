@@ -35,24 +35,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the die
-# The core is inset by 2.16 um (8 rows, 40 sites) on every side for the pins and their escapes.
-# The die height is a whole number of 2.16 um steps, so that rows, M4 tracks and the macro pins
-# share one grid, and the width is rounded to 0.432 um (8 sites, 9 M5 tracks).
-set utilization 0.48
-set aspect 1.6
+# Fix the die at the outline frozen with the RTL
+# The outline was sized from the frozen netlist (cells and macros at 48% of the core, 1.6:1,
+# 2.16 um margins) and is now a fixed figure, so that a change to the netlist no longer moves
+# it. The utilization printed below shows how far a new netlist has drifted from 48%.
+set die_width 221.184
+set die_height 138.240
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set die_height [expr {round(($core_height + 2 * $margin) / 2.16) * 2.16}]
-set die_width [expr {round($aspect * $die_height / 0.432) * 0.432}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]
 set core_y1 [expr {$die_height - $margin}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core target %.1f um2 at %.0f%%" \
-  $cell_area $macro_area $core_target [expr {100 * $utilization}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um (aspect %.3f), core %.1f um2, utilization %.2f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_area \
   [expr {100 * ($cell_area + $macro_area) / $core_area}]]

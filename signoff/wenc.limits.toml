@@ -79,3 +79,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 896
+
+# outline fixed at RTL freeze: 221.184 x 138.240 um, 1.6:1, from 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30577
