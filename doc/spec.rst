@@ -39,6 +39,22 @@ number of information bits that the parity engine absorbs in one cycle. It may
 be 4, 8 or 16, and must divide 256. A codeword takes 7,168 / K cycles, which is
 896 at K = 8, and a block column takes 256 / K steps.
 
+The block is built at K = 8, the rate of 896 cycles per codeword. The
+requirements estimate the block at about 48,000 cells. Its size as measured
+at synthesis is below:
+
+====  ================  ======================================
+K     cells at synth    record
+====  ================  ======================================
+4     29,003            run 01, RTL of commit 77c3919
+8     38,529            run 01, RTL of commit 00f78c1 (frozen)
+16    57,554            run 01, RTL of commit 77c3919
+====  ================  ======================================
+
+The count at K = 8 is the design's own size. Nothing was added to reach the
+estimate or removed to stay under it. Placement, the clock tree and hold
+repair bring the final netlist to 42,027 cells (run 12).
+
 Code
 ----
 

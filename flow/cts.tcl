@@ -409,6 +409,19 @@ foreach entry $detached {
   $iterm connect [$block findNet $best]
   puts [format "cts: hang %s on %s, %.1f um from its nearest register" \
     [[$iterm getInst] getName] $best [microns $best_distance]]
+
+  # Give the macro a clock buffer of its own beside its pin
+  # A macro clock pin loads 25 fF, fifty times a register's. Left on the leaf, both generator
+  # macros slowed it to 208 ps of slew at TT, and their clock came 43.7 ps late (runs/11,
+  # runs/12). The padding below then balances the leaf's registers without that load.
+  set macro_name [[$iterm getInst] getName]
+  set macro_pin [get_pins -quiet $macro_name/clk]
+  if {[llength $macro_pin] != 1} {
+    error "cts: cannot find the clock pin of $macro_name in the timer"
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $best -load_pins $macro_pin \
+    -location [list [microns $x] [microns $y]] -buffer_name macro_clock_buffer -net_name macro_clock
+  puts "cts: $macro_name gets its own clock buffer on $best"
 }
 
 # Pad the shallower branches to one latency per domain

@@ -62,6 +62,32 @@ foreach {corner kit_corner} {slow SS typical TT fast FF} {
     VIEW_SDC $views/model_func.sdc VIEW_LIB $views/wenc_$kit_corner.lib]
 }
 
+# Write the clock report of the routed database
+# Insertion, skew, the macros' offset and the hold-cell share come from the slow corner and
+# clock-pin slew from the typical one, each in a session of its own on the extracted SPEF.
+set clock_report [open $views/wenc_clock_report.txt w]
+puts $clock_report "Clock report of [file tail $views_input], functional mode, extracted parasitics (wenc_SS.spef)"
+foreach corner {slow typical} {
+  set ::env(REPORT_DB) $views_input
+  set ::env(REPORT_SPEF) $views/wenc_SS.spef
+  set ::env(CLOCK_CORNER) $corner
+  set code [catch {exec openroad -no_init -exit -threads $thread_count $flow_dir/clock_report.tcl 2>@1} output]
+  unset ::env(REPORT_DB) ::env(REPORT_SPEF) ::env(CLOCK_CORNER)
+  puts $output
+  puts $clock_report ""
+  foreach line [split $output \n] {
+    if {[string match clock_report:* $line]} {
+      puts $clock_report $line
+    }
+  }
+  if {$code} {
+    close $clock_report
+    error "views: the clock report at the $corner corner failed"
+  }
+}
+close $clock_report
+puts "views: wrote $views/wenc_clock_report.txt"
+
 # Copy the GDS beside the other views
 file copy -force [file rootname $views_input].gds $views/wenc.gds
 puts "views: wrote the views in $views"
