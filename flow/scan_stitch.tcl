@@ -107,14 +107,6 @@ proc serpentine {items descending} {
   }
   return $order
 }
-set ordered_regions {}
-foreach region $regions {
-  lassign [split_even [lsort -integer -index 0 $region] 2] western eastern
-  lappend ordered_regions [concat [serpentine $western 1] [serpentine $eastern 0]]
-}
-
-# Give each region the scan ports nearest to it
-# Regions sorted by their mean x take the chain numbers whose scan_in pins are sorted by x.
 proc mean_x {items} {
   set sum 0
   foreach item $items {
@@ -122,6 +114,35 @@ proc mean_x {items} {
   }
   return [expr {$sum / [llength $items]}]
 }
+
+# Keep each gated branch together within a region
+# A region's flops are grouped by the clock net on their CLK pin, a root or register gate's
+# output, and the groups follow each other west to east, each ordered as a U. Ordered by
+# location alone, 2,055 of 4,545 hops left their gated net and 1,374 shared only the trunk with
+# their neighbour, so the derate on the unshared clock path cost 0.93 hold cells per hop against
+# 0.56 within a branch (runs/13).
+set ordered_regions {}
+foreach region $regions {
+  set groups [dict create]
+  foreach item $region {
+    set clock_net [[[lindex $item 2] findITerm CLK] getNet]
+    dict lappend groups [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}] $item
+  }
+  set group_keys {}
+  dict for {net items} $groups {
+    lappend group_keys [list $net [mean_x $items]]
+  }
+  set order {}
+  foreach key [lsort -integer -index 1 $group_keys] {
+    lassign [split_even [lsort -integer -index 0 [dict get $groups [lindex $key 0]]] 2] western eastern
+    lappend order {*}[serpentine $western 1] {*}[serpentine $eastern 0]
+  }
+  lappend ordered_regions $order
+}
+puts "scan_stitch: chains follow the gated branches within each region"
+
+# Give each region the scan ports nearest to it
+# Regions sorted by their mean x take the chain numbers whose scan_in pins are sorted by x.
 set region_keys {}
 for {set region 0} {$region < $chain_count} {incr region} {
   lappend region_keys [list $region [mean_x [lindex $ordered_regions $region]]]
