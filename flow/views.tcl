@@ -57,9 +57,50 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $model_sdc
+
+# Put clk_ctrl on clk as well for the model
+# write_timing_model relates arcs only to those pins of a clock that are ports, so with clk_ctrl
+# on the mux output alone the AXI4-Lite port, irq and scan chain 6 got no arcs. The copy of
+# clk_ctrl on clk stops at the port, so its registers still see it through the divider.
+set source [open $views/model_func.sdc]
+set model_text [read $source]
+close $source
+set ctrl_clock {create_generated_clock -name clk_ctrl -source [get_ports clk] -divide_by 2 $ctrl_mux_out}
+if {[string first $ctrl_clock $model_text] < 0} {
+  error "views: no line '$ctrl_clock' in the functional constraints"
+}
+set ctrl_clock_on_clk {create_generated_clock -name clk_ctrl -source [get_ports clk] -divide_by 2 -add -master_clock clk_core [concat $ctrl_mux_out [get_ports clk]]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_ctrl] [get_ports clk]}
+set model_sdc [open $views/model_ctrl.sdc w]
+puts -nonewline $model_sdc [string map [list $ctrl_clock $ctrl_clock_on_clk] $model_text]
+close $model_sdc
+
+# The plain model is kept only for the clock tree paths of clk, which write_timing_model writes
+# only while a port carries one clock.
+set plain_models $build_dir/plain_models
+file mkdir $plain_models
 foreach {corner kit_corner} {slow SS typical TT fast FF} {
+  set lib wenc_$kit_corner.lib
   run_session view_mode.tcl [list VIEW_CORNER $corner VIEW_DB $views_input VIEW_SPEF $views/wenc_$kit_corner.spef \
-    VIEW_SDC $views/model_func.sdc VIEW_LIB $views/wenc_$kit_corner.lib]
+    VIEW_SDC $views/model_func.sdc VIEW_LIB $plain_models/$lib]
+  run_session view_mode.tcl [list VIEW_CORNER $corner VIEW_DB $views_input VIEW_SPEF $views/wenc_$kit_corner.spef \
+    VIEW_SDC $views/model_ctrl.sdc VIEW_LIB $views/$lib]
+
+  # Copy clk from the plain model
+  set clock_pin {\n    pin\("clk"\) \{\n.*?\n    \}\n}
+  set file [open $plain_models/$lib]
+  set plain [read $file]
+  close $file
+  set file [open $views/$lib]
+  set model [read $file]
+  close $file
+  if {![regexp -- $clock_pin $plain clock_group] || ![regexp -indices -- $clock_pin $model span]} {
+    error "views: no pin clk in the $kit_corner models"
+  }
+  set file [open $views/$lib w]
+  puts -nonewline $file [string replace $model {*}$span $clock_group]
+  close $file
+  puts "views: copied the clock tree paths of clk into $views/$lib"
 }
 
 # Write the clock report of the routed database
