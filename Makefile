@@ -19,7 +19,7 @@ RTL := rtl/wenc_pkg.sv $(filter-out rtl/wenc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
-  check-sdc fourstate scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff
+  check-sdc fourstate idle-gates scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff
 
 # model and testbench
 cases:
@@ -134,8 +134,10 @@ $(BUILD)/6_finish.odb: $(BUILD)/finish.sha
 # with nothing to mend copies its input. Each pass also mends slew and capacitance misses. A
 # pass ahead of them (0) checks that every macro hangs below a root clock gate, moves one that
 # hangs behind a register-level gate (runs/09), and gives a macro that shares its clock net a
-# clock buffer of its own (runs/10). A pass that mends reruns the detailed router over the whole
-# layout, so it takes the router's thread count.
+# clock buffer of its own (runs/10). The tree stage now builds those buffers (runs/13), so on
+# this design the pass finds nothing to mend and copies its input. It stays as a check. A pass
+# that mends reruns the detailed router over the whole layout, so it takes the router's thread
+# count.
 ECO_PASSES := 1:slow:func 2:fast:func 3:fast:shift 4:slow:shift 5:slow:func 6:fast:func
 ECO_DIR := $(BUILD)/eco
 
@@ -173,7 +175,7 @@ views: $(BUILD)/final.gds
 SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 STATUS := $(BUILD)/status
-OWN_SCRIPTS := final-spef fourstate scan-shift cell-mix power-ratio clock-report-final views
+OWN_SCRIPTS := final-spef fourstate idle-gates scan-shift cell-mix power-ratio clock-report-final views
 
 signoff: signoff-run own-scripts
 	failed=0; \
@@ -251,6 +253,21 @@ CHECK_SPEF ?=
 
 fourstate:
 	bash tests/fourstate.sh
+
+# root clock gates at rest, then once more on a copy of the RTL whose engine gate is held awake,
+# which must fail
+IDLE_MUTANT := build/tests/idle_gates_mutant
+
+idle-gates:
+	bash tests/idle_gates.sh
+	rm -rf $(IDLE_MUTANT) && mkdir -p $(IDLE_MUTANT)/rtl && cp rtl/*.sv $(IDLE_MUTANT)/rtl/
+	sed -i "s/advance_late || snap_high\$$/advance_late || 1'b1/" $(IDLE_MUTANT)/rtl/wenc_parity_engine.sv
+	! cmp -s rtl/wenc_parity_engine.sv $(IDLE_MUTANT)/rtl/wenc_parity_engine.sv
+	if TESTS_BUILD=$(IDLE_MUTANT) bash tests/idle_gates.sh $(IDLE_MUTANT)/rtl > $(IDLE_MUTANT)/run.log 2>&1; then \
+	  echo "idle-gates: FAIL: the design with the engine gate held awake passed"; exit 1; \
+	elif grep -q 'root gates open in idle window 1: engine' $(IDLE_MUTANT)/run.log; then \
+	  echo "idle-gates: the design with the engine gate held awake failed, as it must"; \
+	else echo "idle-gates: FAIL: the held-awake design failed for another reason"; tail -5 $(IDLE_MUTANT)/run.log; exit 1; fi
 
 scan-shift: $(CHECK_DB)
 	bash tests/scan_shift.sh $(CHECK_DB)

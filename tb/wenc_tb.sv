@@ -38,6 +38,7 @@ module wenc_tb;
   localparam int BEATS_PER_FRAME = 1032;
   localparam int GEN_WORDS = 896;
   localparam int IDLE_CYCLES = 4000;
+  localparam int REST_CYCLES = 1000;
   localparam int STALL_LIMIT = 20000;
 
   // ports
@@ -99,6 +100,10 @@ module wenc_tb;
   // power-on order
   bit          order_pending = 1;
   int          order_edges = 0;
+
+  // Mark the spans in which every unit is idle. The root clock gate check watches this flag from
+  // a wrapper, because the bench itself drives the design through its ports alone.
+  bit          idle_window = 0;
 
   wenc dut (
     .clk            (clk),
@@ -540,10 +545,30 @@ module wenc_tb;
     check_register(IRQ_STATUS, 32'hF, SET_START | FRAME_SENT, "IRQ_STATUS after the case");
   endtask
 
-  task automatic run_idle();
+  // Hold every port still with the datapath drained and the encoder enabled
+  task automatic rest(input int cycles, input bit power_window);
     int accepted;
     int received;
     int transfers;
+    accepted = source.accepted;
+    received = sink.received;
+    transfers = master.transfers;
+    if (power_window)
+      $display("FIGURE idle_start_ns %0.3f", $realtime);
+    idle_window = 1;
+    step(cycles);
+    idle_window = 0;
+    if (power_window)
+      $display("FIGURE idle_end_ns %0.3f", $realtime);
+    if (source.accepted != accepted || sink.received != received || master.transfers != transfers)
+      fail("a port moved during the idle window");
+    if (!s_axis_tready)
+      fail("s_axis_tready is low while the encoder is enabled and empty");
+    note($sformatf("idle for %0d cycles with the stream paused", cycles));
+  endtask
+
+  // Pause after frame 0 and again after frame 1, so that the writers rest once on each frame
+  task automatic run_idle();
     power_on(3);
     start_case("random16", 24'h00A5C3, 12'd0, 16 * BEATS_PER_CODEWORD, 2 * BEATS_PER_FRAME);
     source.send(0, 8 * BEATS_PER_CODEWORD);
@@ -551,24 +576,14 @@ module wenc_tb;
     note("frame 0 written and sent");
     wait_status(BUSY | FRAMES_PENDING | FRAME_STATES, 0, 4000, "the datapath to drain");
     step(64);
-
-    // hold every port still over the power window
-    accepted = source.accepted;
-    received = sink.received;
-    transfers = master.transfers;
-    $display("FIGURE idle_start_ns %0.3f", $realtime);
-    step(IDLE_CYCLES);
-    $display("FIGURE idle_end_ns %0.3f", $realtime);
-    if (source.accepted != accepted || sink.received != received || master.transfers != transfers)
-      fail("a port moved during the idle window");
-    if (!s_axis_tready)
-      fail("s_axis_tready is low while the encoder is enabled and empty");
-    note($sformatf("idle for %0d cycles with the stream paused", IDLE_CYCLES));
+    rest(IDLE_CYCLES, 1);
 
     source.send(8 * BEATS_PER_CODEWORD, 8 * BEATS_PER_CODEWORD);
     wait_received(2 * BEATS_PER_FRAME, 20000);
     note("frame 1 written and sent after the pause");
     wait_status(BUSY | FRAMES_PENDING | FRAME_STATES, 0, 4000, "the datapath to drain");
+    step(64);
+    rest(REST_CYCLES, 0);
     check_counters(24'h00A5C3, 16, 16, 2);
   endtask
 
