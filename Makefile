@@ -45,9 +45,12 @@ synth: $(SYNTH_DIR)/1_synth.v
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@STAMP_SETTINGS="$(SYNTH_SETTINGS)" $(STAMP) $@ $(RTL) flow/config.mk flow/synth.tcl constraints/wenc_flow.sdc
 
+# The platform flow makes 1_2_yosys.v and 1_2_yosys.sdc in one rule that is not grouped, so under
+# make -j it ran Yosys twice at once, and the two runs broke each other's memory dump. It runs
+# with one job.
 $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/orfs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(SYNTH_DIR)/orfs $(SYNTH_SETTINGS) synth
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(SYNTH_DIR)/orfs $(SYNTH_SETTINGS) synth
 	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_synth.sdc $(SYNTH_DIR)/
 	cp $(SYNTH_DIR)/orfs/reports/asap7/wenc/base/synth_stat.txt $(SYNTH_DIR)/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
