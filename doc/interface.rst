@@ -56,16 +56,15 @@ output port.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-==================================  ================  ===========================
-ports                               clock             budget outside the block
-==================================  ================  ===========================
-``s_axis_*``                        ``clk_core``      410 ps in and out
-``m_axis_*``                        ``clk_core``      360 ps in and out
-``s_axil_*``                        ``clk_ctrl``      900 ps in and out
-``irq``                             ``clk_ctrl``      half period
-``rst_n``, ``ctrl_phase``, scan     ``clk_core``      half period
-and test ports
-==================================  ================  ===========================
+==============================================  ============  ========================
+ports                                           clock         budget outside the block
+==============================================  ============  ========================
+``s_axis_*``                                    ``clk_core``  410 ps in and out
+``m_axis_*``                                    ``clk_core``  360 ps in and out
+``s_axil_*``                                    ``clk_ctrl``  900 ps in and out
+``irq``                                         ``clk_ctrl``  half period
+``rst_n``, ``ctrl_phase``, scan and test ports  ``clk_core``  half period
+==============================================  ============  ========================
 
 The AXI4-Lite port is on the divided clock, which does not leave the block. A
 master on the core clock drives its AXI4-Lite outputs after the core edges at
