@@ -179,11 +179,28 @@ foreach inst $changed {
 }
 close $new_list
 
-# Place only the changed cells
+# Keep the threshold-voltage swaps where they are
+# The kit's R, L and SL views of a cell differ only in their implant layers, so a swap keeps the
+# footprint and the pin shapes, and its wires stay. In run 14 pass 5 rerouted the nets of four
+# such swaps with those of three resized cells, and the router stopped with DRT-1231 on a pin
+# that none of them touched.
+set moved {}
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $before $name] {} ] eq
+      [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
+    continue
+  }
+  lappend moved $inst
+}
+puts "eco: $pass [expr {[llength $changed] - [llength $moved]}] threshold-voltage swaps keep their wires, [llength $moved] cells to place and route"
+
+# Place only the new and resized cells
 # Every other cell is locked so that the legalizer moves nothing that is already routed.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -194,9 +211,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Destroy the wires of every net on a changed cell
+# Destroy the wires of every net on a new or resized cell
 set touched {}
-foreach inst $changed {
+foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
