@@ -145,8 +145,26 @@ if {$slew_misses > 0} {
     puts "eco: $pass $name from $master to [$new_master getName] for slew"
   }
 }
+# Setup is tried first with threshold-voltage swaps alone, which keep every wire, and only then
+# with resizing and buffering. The hold cells are kept out of the swaps, because a swap may turn
+# one into a plain buffer that the pass, timing one mode, cannot see it needs. In run 14 pass 5
+# went from -68.9 ps to +6.6 ps with six swaps; with resizing its reroute stopped the router
+# twice (DRT-1231).
 if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin 5
+  set hold_cells [get_cells -quiet hold*]
+  if {[llength $hold_cells]} {
+    set_dont_touch $hold_cells
+  }
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
+  if {[llength $hold_cells]} {
+    unset_dont_touch $hold_cells
+  }
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+  set swapped_slack [get_property [lindex $paths 0] slack]
+  puts [format "eco: %s setup WNS %.1f ps after threshold-voltage swaps" $pass $swapped_slack]
+  if {$swapped_slack < 5} {
+    repair_timing -setup -setup_margin 5
+  }
 }
 repair_timing -hold -hold_margin 5
 
@@ -230,17 +248,22 @@ dict for {name net} $touched {
 puts "eco: $pass [dict size $touched] nets to reroute"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $reports/$pass.grt_congestion.rpt
-# As in the route stage, ten iterations: the one marker that the floorplan leaves (runs/09) kept
-# the router busy for all 64 and 20 minutes otherwise.
-detailed_route -output_drc $reports/$pass.route_drc.rpt -droute_end_iter 10 -verbose 1
+# A pass whose changes are all swaps has no net to route, and the routed wires stand as they are.
 set markers 0
-if {[file exists $reports/$pass.route_drc.rpt]} {
-  set report [open $reports/$pass.route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
+if {[dict size $touched] > 0} {
+  global_route -end_incremental -congestion_report_file $reports/$pass.grt_congestion.rpt
+  # As in the route stage, ten iterations: the one marker that the floorplan leaves (runs/09)
+  # kept the router busy for all 64 and 20 minutes otherwise.
+  detailed_route -output_drc $reports/$pass.route_drc.rpt -droute_end_iter 10 -verbose 1
+  if {[file exists $reports/$pass.route_drc.rpt]} {
+    set report [open $reports/$pass.route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  puts "eco: $pass $markers routing markers after the incremental route"
+} else {
+  puts "eco: $pass changed only threshold voltages, so no net is rerouted"
 }
-puts "eco: $pass $markers routing markers after the incremental route"
 
 # Fill again and connect the supplies
 set fill_masters {}
