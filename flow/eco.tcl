@@ -245,12 +245,41 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+# Route again any net on a changed cell that has lost its wire
+# The global router's callbacks strip the wires of a swapped cell's nets while the incremental
+# route is open.
+if {[llength $moved]} {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
 puts "eco: $pass [dict size $touched] nets to reroute"
 
-# Route the touched nets
-# A pass whose changes are all swaps has no net to route, and the routed wires stand as they are.
+# Save a pass of swaps alone from a fresh copy of its input
+# Its wires, fill and placement stand as they are. The copy is a database of its own, which the
+# global router does not watch, so swapping the masters there keeps every wire; in the session's
+# database the router's callbacks had stripped them, and run 14's first sign-off found 15 nets
+# open.
 set markers 0
-if {[dict size $touched] > 0} {
+if {[llength $moved] == 0} {
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $eco_input
+  set copy_block [[$copy getChip] getBlock]
+  foreach inst $changed {
+    set master [$copy findMaster [[$inst getMaster] getName]]
+    [$copy_block findInst [$inst getName]] swapMaster $master
+  }
+  odb::write_db $copy $eco_output
+  puts "eco: $pass changed only threshold voltages, so $eco_output is its input with [llength $changed] swaps and no net rerouted"
+} else {
+
+  # Route the touched nets
   global_route -end_incremental -congestion_report_file $reports/$pass.grt_congestion.rpt
   # As in the route stage, ten iterations: the one marker that the floorplan leaves (runs/09)
   # kept the router busy for all 64 and 20 minutes otherwise.
@@ -261,24 +290,22 @@ if {[dict size $touched] > 0} {
     close $report
   }
   puts "eco: $pass $markers routing markers after the incremental route"
-} else {
-  puts "eco: $pass changed only threshold voltages, so no net is rerouted"
-}
 
-# Fill again and connect the supplies
-set fill_masters {}
-foreach vt {L R SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$vt
+  # Fill again and connect the supplies
+  set fill_masters {}
+  foreach vt {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_masters ${name}_ASAP7_75t_$vt
+    }
   }
-}
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
+  filler_placement $fill_masters
+  check_placement -verbose
+  global_connect
 
-# Save the patched database
-write_db $eco_output
-puts "eco: $pass wrote $eco_output"
+  # Save the patched database
+  write_db $eco_output
+  puts "eco: $pass wrote $eco_output"
+}
 
 # Report timing on parasitics of the patched layout
 extract $eco_output $eco_dir/$pass.output.spef
