@@ -10,9 +10,10 @@ The divided clock stays inside the block, and ``ctrl_phase`` gives you its
 phase. The function is given in the Manaslu-WENC specification and the ports
 and registers in the Manaslu-WENC interface document.
 
-The measured figures in these notes come from run 12, a clean rebuild of
-commit edb95db that passed sign-off in the func and shift modes at SS, TT
-and FF. Each figure names its run. The kit's SRAM views are typical only, so
+The measured figures in these notes name their run. Run 14 is the release
+(commit d5da449), which passed sign-off in the func and shift modes at SS,
+TT and FF. Where a table still gives run 12 (commit edb95db, also signed
+off), the figure was not measured again on the release. The kit's SRAM views are typical only, so
 timing through the macros, power and IR drop are estimates (see SRAM
 macros).
 
@@ -148,13 +149,13 @@ net. The drop of the chip grid up to the straps adds to that of the block
 and must be budgeted on top of the 2%.
 
 ===========================================  ==========================  ======
-figure                                       run 12                      limit
+figure                                       run 14                      limit
 ===========================================  ==========================  ======
-power at the workload, TT                    57.05 mW
+power at the workload, TT                    57.08 mW
 of which in the SRAM macros                  40.59 mW
-static IR drop, ``VDD``                      0.74% (5.15 mV)             2%
-static IR drop, ``VSS``                      0.75% (5.23 mV)             2%
-idle standard-cell power against sustained   3.25% (0.519 of 15.958 mW)  15%
+static IR drop, ``VDD``                      0.74% (5.18 mV)             2%
+static IR drop, ``VSS``                      0.76% (5.32 mV)             2%
+idle standard-cell power against sustained   3.26% (0.521 of 15.989 mW)  15%
 ===========================================  ==========================  ======
 
 All of these are estimates, because the SRAM views are typical only. The
@@ -184,18 +185,18 @@ the block, not to its ``clk`` pin. The Liberty views give the clock tree
 path of the block at each corner.
 
 ===================================  ==============  ==============  ========
-figure (run 12)                      ``clk_core``    ``clk_ctrl``    limit
+figure (run 14)                      ``clk_core``    ``clk_ctrl``    limit
 ===================================  ==============  ==============  ========
-insertion at flops, SS, min to max   245.5 to        321.6 to        350 and
-                                     299.3 ps        332.2 ps        420 ps
-mean arrival at flops, SS            282.8 ps        328.8 ps
-mean arrival at flops, TT            221.4 ps        249.3 ps
-mean arrival at flops, FF            189.8 ps        207.0 ps
-skew at flops, SS                    53.8 ps         10.5 ps         80 ps
-insertion at the 18 macros, SS       221.8 to
-                                     282.1 ps
-clock-pin slew, TT                   50.8 ps         16.1 ps         60 ps
-skew at port registers, SS           22.8 ps         7.2 ps          45.5 and
+insertion at flops, SS, min to max   244.5 to        326.7 to        350 and
+                                     297.9 ps        337.9 ps        420 ps
+mean arrival at flops, SS            283.1 ps        333.7 ps
+mean arrival at flops, TT            221.6 ps        252.4 ps
+mean arrival at flops, FF            190.0 ps        208.9 ps
+skew at flops, SS                    53.4 ps         11.3 ps         80 ps
+insertion at the 18 macros, SS       274.6 to
+                                     286.9 ps
+clock-pin slew, TT                   51.3 ps         15.5 ps         60 ps
+skew at port registers, SS           36.1 ps         7.0 ps          45.5 and
                                                                      90.9 ps
 ===================================  ==============  ==============  ========
 
@@ -253,36 +254,35 @@ ports                                           clock         func       shift
 ==============================================  ============  =========  =========
 
 The table below gives the worst slack at each group of ports, from flat
-timing of the final database of run 12 with the SDC of the block, extracted
-parasitics and 5% on-chip variation. Paths through an SRAM macro are
-estimates.
+timing of the final database of run 14 with the SDC of the block, extracted
+parasitics and 5% on-chip variation, one corner and one mode per session.
+Paths through an SRAM macro are estimates.
 
 =======================  ===================  ==================  ==================
-ports (run 12)           setup at SS, func    hold at FF, func    hold at FF, shift
+ports (run 14)           setup at SS, func    hold at FF, func    hold at FF, shift
 =======================  ===================  ==================  ==================
-``s_axis`` inputs        +53.4 ps             +49.6 ps            +50.9 ps
-``s_axis_tready``        +302.0 ps            +66.3 ps            +65.1 ps
-``m_axis_tready``        +107.4 ps            +32.5 ps            +33.8 ps
-``m_axis`` outputs       +369.1 ps            +35.7 ps            +34.5 ps
-``s_axil`` inputs        +48.3 ps             +45.3 ps            +8.4 ps
-``s_axil`` outputs       +721.5 ps            +44.7 ps            +61.4 ps
-``irq``                  +760.3 ps            +47.9 ps            +64.7 ps
-``rst_n``                +98.1 ps             +26.7 ps            +28.0 ps
-``ctrl_phase``           +289.8 ps            +54.0 ps            +52.7 ps
-``scan_in``              +75.6 ps             +15.9 ps            +17.1 ps
-``scan_out``             +162.5 ps            +47.3 ps            +46.1 ps
+``s_axis`` inputs        +51.6 ps             +50.9 ps            +52.6 ps
+``s_axis_tready``        +315.3 ps            +62.4 ps            +60.6 ps
+``m_axis_tready``        +105.9 ps            +31.7 ps            +33.4 ps
+``m_axis`` outputs       +370.5 ps            +36.7 ps            +35.0 ps
+``s_axil`` inputs        +6.6 ps              +50.9 ps            +4.9 ps
+``s_axil`` outputs       +724.8 ps            +45.7 ps            +70.5 ps
+``irq``                  +761.7 ps            +47.2 ps            +72.0 ps
+``rst_n``                +93.2 ps             +28.3 ps            +30.0 ps
+``ctrl_phase``           +292.5 ps            +54.3 ps            +52.6 ps
+``scan_in``              +33.1 ps             +18.8 ps            +20.5 ps
+``scan_out``             +147.9 ps            +67.9 ps            +66.2 ps
 =======================  ===================  ==================  ==================
 
-In run 12 the smallest hold margins at the ports at FF are in shift, from
-``s_axil_araddr[10]`` to the ``s_axil_rresp[0]`` register at +8.4 ps and
-from ``s_axil_awaddr[2]`` to the ``irq_enable`` register at +8.6 ps and
-+8.7 ps. In shift the test mux clocks those registers from ``clk``. In func
-the smallest is +15.9 ps, from ``scan_in[10]``. A launching register in the
-chip whose clock arrives earlier than the mean arrival inside the block
-takes the difference from these margins. The worst hold of the block in
-run 12, +4.8 ps at FF in both modes, is internal
-(``u_parity_engine.acc_high[314]`` to ``u_parity_coder.snapshot[826]``) and
-is not seen at the ports.
+In run 14 the smallest hold margin at the ports at FF is in shift, from
+``s_axil_wstrb[1]`` to the ``gen_addr[9]`` register at +4.9 ps, which is also
+the worst hold of the block. In shift the test mux clocks the control
+registers from ``clk``. In func the smallest is +18.8 ps, from
+``scan_in[2]``. The worst setup of the block, +6.6 ps at SS, is also at the
+ports, from ``s_axil_araddr[10]`` to the ``s_axil_rdata[1]`` register, so
+the 900 ps budget of the AXI4-Lite inputs has almost no reserve at SS. A
+launching register in the chip whose clock arrives earlier than the mean
+arrival inside the block takes the difference from these hold margins.
 
 Timing model and chip constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +347,7 @@ total                                              4,561
 
 Because the scan flop of ASAP7 has only an inverted output, a chain inverts
 at each flop, and a chain of odd length returns its data inverted. The scan
-shift simulation of the final netlist of run 12 passed through all 16 chains
+shift simulation of the final netlist of run 14 passed through all 16 chains
 with no wrong bit. The chain order of a build is in
 ``build/wenc/reports/scan_chains.txt``. No scan DEF or test protocol file is
 among the views.
@@ -366,9 +366,9 @@ SRAM macros
 The kit provides the ``fakeram7`` macros with one typical Liberty view, used
 at all corners, and with no layout. This has three consequences:
 
-* Timing through the macros is an estimate. This includes the worst setup
-  path of run 12 (+42.7 ps at SS, ``u_interleaver.writer_ready`` to
-  ``gen_memory[1]`` ``addr_in[3]``). The SDC of the block doubles the derate
+* Timing through the macros is an estimate. The worst setup path into a
+  macro in run 14 is +127.6 ps at SS (``u_interleaver.writer_ready`` to
+  ``gen_memory[1]``), and out of one +229.1 ps. The SDC of the block doubles the derate
   on the macros to 10% to allow for it.
 * The power and the static IR drop given under Power supply are estimates.
 * The 18 macro cells in the GDS are empty, and DRC and LVS took them as
@@ -378,7 +378,7 @@ When the real memory views are available, you must repeat setup and hold at
 all corners with their Liberty views (the SDC views and the SPEF allow this
 flat), the power and IR drop analysis with their power figures, and DRC and
 LVS with their layout merged into the GDS. The clock pins of the macros hang
-on the gated branches of the block, and in run 12 their arrival was 61.0 ps
+on the gated branches of the block, and in run 14 their arrival was 8.5 ps
 off the mean flop arrival at SS (limit 80 ps). A real view with a different
 clock-pin load can move that figure.
 
@@ -435,12 +435,12 @@ What was not checked
   in place.
 * The port slacks above were taken at SS for setup and at FF for hold. Port
   timing at TT was not taken apart from the overall sign-off figures of
-  run 12 (+171.2 ps setup, +14.6 ps hold).
+  run 14 (+161.9 ps setup, +14.5 ps hold).
 * A scan capture cycle was not timed.
 * The read-back did not compare the geometry of the LEF signal pins with the
   layout, nor check the signal pins in the GDS, the parasitic values or the
   pin capacitances across the Liberty views.
-* DRC in run 12 ran on 65 of the 322 windows of the die. ASAP7 has no LVS
+* DRC in run 14 ran on 65 of the 322 windows of the die. ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the pins of the cells and
   extracted no devices.
 * All figures listed under SRAM macros rest on the typical-only views.

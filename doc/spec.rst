@@ -53,7 +53,7 @@ K     cells at synth    record
 
 The count at K = 8 is the design's own size. Nothing was added to reach the
 estimate or removed to stay under it. Placement, the clock tree and hold
-repair bring the final netlist to 42,027 cells (run 12).
+repair bring the final netlist to 40,972 cells (run 14).
 
 Code
 ----
@@ -554,9 +554,9 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 00f78c1, the last change to ``rtl/``. No full
-pass called for a change to it (runs 09 to 12): the final netlist of run 12,
-signed off from a clean checkout, passes every bench run at gate level and
-both equivalence checks (``gatesim``, ``equiv``, ``rtl``). Its synthesis
+pass called for a change to it (runs 09 to 14): the final netlist of run 14,
+the release, passes every bench run at gate level and both equivalence checks
+(``gatesim``, ``equiv``, ``rtl``). Its synthesis
 (``make synth``) gives 38,529 cells, of which 4,561 flops, with 4,849.7 um2 of
 standard cells as OpenROAD reads the netlist and 9,113.2 um2 of macros by
 their LEF outlines. At 48% and 1.6:1 the core target is 29,089 um2. Rounded

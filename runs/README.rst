@@ -5,24 +5,28 @@ One row a run that decided something; the record beside it gives the
 diagnosis. WNS and TNS are setup at SS under the func SDC; hold is in func at the
 corner named. Run 05 is at placement estimates and run 06 at global-route
 estimates, on a scratch clock tree of the previous netlist. Run 08 stopped in
-detailed routing (global-route figures); the figures of runs 09 and later are
-signoff's, hold in shift.
+detailed routing (global-route figures); the figures of runs 09 to 12 and 14 are
+signoff's, hold in shift. Run 13 starts from run 12's placement with the flow
+changes it records, and gives global-route estimates with both corners in one
+session.
 
-====  ===================  ========  ====  ===========  ========  =====  =========  ========================
-run   stage reached        WNS (ps)  TNS   hold (ps)    overflow  DRC    cell um2   record
-====  ===================  ========  ====  ===========  ========  =====  =========  ========================
-01    synthesis, K=4/8/16  n/a       n/a   n/a          n/a       n/a    4,884      01-synthesis-size
-02    global route         +108.9    0     n/a          0         n/a    5,297      02-placement-routability
-03    placement            +66.3     0     n/a          n/a       n/a    5,264      03-trial-placement
-04    bench, mutants       n/a       n/a   n/a          n/a       n/a    n/a        04-bench-mutants
-05    clock tree           +2.6      0     -30.6 FF     n/a       n/a    5,889      05-clock-tree
-06    detailed route       -170.7    n/a   -460.7 FF    0         6,947  n/a        06-first-route
-07    clock tree           +2.5      0     -34.5 FF     n/a       n/a    5,874      07-scan-domains
-08    detailed route       +9.7 GR   0     +19.7 SS     0         13     n/a        08-trunk-width
-09    GDS, sign-off        -69.2     -69.2 -31.3 SS     0         1      5,726      09-first-full-pass
-10    GDS, sign-off        +48.5     0     -40.8 SS     0         0      5,758      10-second-full-pass
-11    GDS, sign-off        +9.8      0     +4.8 FF      0         0      5,761      11-macro-clock-pass
-12    signed off, clean    +42.7     0     +4.8 FF      0         0      5,761      12-clean-checkout
-====  ===================  ========  ====  ===========  ========  =====  =========  ========================
+====  ===================  ========  =====  ===========  ========  =====  =========  ========================
+run   stage reached        WNS (ps)  TNS    hold (ps)    overflow  DRC    cell um2   record
+====  ===================  ========  =====  ===========  ========  =====  =========  ========================
+01    synthesis, K=4/8/16  n/a       n/a    n/a          n/a       n/a    4,884      01-synthesis-size
+02    global route         +108.9    0      n/a          0         n/a    5,297      02-placement-routability
+03    placement            +66.3     0      n/a          n/a       n/a    5,264      03-trial-placement
+04    bench, mutants       n/a       n/a    n/a          n/a       n/a    n/a        04-bench-mutants
+05    clock tree           +2.6      0      -30.6 FF     n/a       n/a    5,889      05-clock-tree
+06    detailed route       -170.7    n/a    -460.7 FF    0         6,947  n/a        06-first-route
+07    clock tree           +2.5      0      -34.5 FF     n/a       n/a    5,874      07-scan-domains
+08    detailed route       +9.7 GR   0      +19.7 SS     0         13     n/a        08-trunk-width
+09    GDS, sign-off        -69.2     -69.2  -31.3 SS     0         1      5,726      09-first-full-pass
+10    GDS, sign-off        +48.5     0      -40.8 SS     0         0      5,758      10-second-full-pass
+11    GDS, sign-off        +9.8      0      +4.8 FF      0         0      5,761      11-macro-clock-pass
+12    signed off, clean    +42.7     0      +4.8 FF      0         0      5,761      12-clean-checkout
+13    global route, trial  +8.4 GR   0      -68.7 FF GR  0         n/a    5,649      13-tree-and-hold
+14    release 1.0          +6.6      0      +4.9 FF      0         0      5,655      14-release
+====  ===================  ========  =====  ===========  ========  =====  =========  ========================
 
 Cell area is standard cells after the stage, macros (9,113 um2) aside.

@@ -4,15 +4,15 @@ wenc,bench_idle_end_ns,16527.2
 wenc,bench_idle_start_ns,12891.2
 wenc,bench_workload_end_ns,17547.8
 wenc,bench_workload_start_ns,11032.1
-wenc,cell_area_um2,5761.16
+wenc,cell_area_um2,5654.5
 wenc,core_area_um2,29042.4
 wenc,die_area_um2,30576.5
 wenc,excepted_endpoints,0
 wenc,exceptions,4
-wenc,hold_slack_ns,0.004775
+wenc,hold_slack_ns,0.004901
 wenc,period_ns,0.909
-wenc,power_mw,57.0475
-wenc,setup_slack_ns,0.042658
+wenc,power_mw,57.0829
+wenc,setup_slack_ns,0.006642
 wenc,synth_cells,38511
 wenc,timed_endpoints,21020
-wenc,wire_length_um,286544
+wenc,wire_length_um,289339
