@@ -68,29 +68,24 @@ near the mean clock arrival. In run 12 these are
 flat from the netlist and the SPEF, for example in shift mode or with the
 real SRAM views.
 
-The views that run 12 wrote have no arcs on the ``clk_ctrl`` ports. The
-present flow adds them, and the read-back below was made on views that it
-wrote from the final database of run 12. Each step of the read-back ran in a
-fresh tool session, as an integrator would read the views.
+The views of run 12 had no arcs on the ``clk_ctrl`` ports. Those of run 14
+have them, and were read back once, each step in a fresh tool session:
 
 =================  ===========================================================
-step               result on the views of run 12
+step               result on the views of run 14
 =================  ===========================================================
 pins               The netlist, the LEF and the three Liberty views agree on
-                   36 ports (159 input and 126 output bits) by name,
-                   direction and width.
+                   36 ports by name, direction and width.
 GDS                The top cell ``wenc`` is 221.184 x 138.240 um at the
-                   origin, as in the LEF. Each LEF supply rectangle is drawn
-                   on M9, with one label for each supply.
-SPEF               All three corners read with no warning. 358 drivers have
-                   no parasitics, which are 348 clock-tree dummy loads
-                   without a net and the 10 unused AXI4-Lite inputs.
+                   origin, as in the LEF, with 10 straps of each supply on M9.
+SPEF               All three corners load. 358 drivers have no parasitics,
+                   which are 348 clock-tree dummy loads without a net and the
+                   10 unused AXI4-Lite inputs.
 Liberty arcs       All port bits have arcs except ``scan_en``, ``test_mode``
                    and the 10 unused AXI4-Lite inputs.
-wrapper            With the block as a black box from LEF and Liberty at SS
-                   and FF, setup and hold are met at all ``clk_core`` ports
-                   that have arcs. The smallest hold margin is +28.9 ps at
-                   FF (``scan_in``).
+wrapper            With the block as a black box from LEF and Liberty and the
+                   exceptions below, setup and hold are met at every port:
+                   +28.0 and +71.1 ps at SS, +243.8 and +29.1 ps at FF.
 =================  ===========================================================
 
 ``VDD`` and ``VSS`` appear in the Liberty views as plain input pins, without
@@ -431,8 +426,7 @@ What was not checked
 * The timing model covers func only, and its ``clk_ctrl`` arcs were compared
   with flat timing at SS only.
 * The black-box wrapper was timed at SS and FF without derate, and not at
-  TT. It did not time ``s_axil_*`` and ``irq`` with the multicycle exceptions
-  in place.
+  TT.
 * The port slacks above were taken at SS for setup and at FF for hold. Port
   timing at TT was not taken apart from the overall sign-off figures of
   run 14 (+161.9 ps setup, +14.5 ps hold).

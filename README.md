@@ -6,17 +6,57 @@ computes the parity of a systematic QC-LDPC code of 8,192 bits (28
 information and 4 parity block columns of 256 x 256 circulants), codes the
 parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
-with 18 SRAM macros and about 38,500 standard cells at synthesis. It is
-**signed off**: run 12, one `make signoff` from a clean checkout of commit
-edb95db with an empty build folder, went from synthesis to a routed, filled
-GDS and ended with `SIGNOFF PASS` (28 checks pass in both modes at SS, TT and
-FF), `signoff/pending` empty, and every project script and hand-off view
-made (runs/12-clean-checkout.rst). Power and IR drop, and timing through the
-SRAM macros, are estimates: the kit's SRAM views are typical only.
+with 18 SRAM macros and 38,529 standard cells at synthesis.
 
-![Final layout](runs/12-final-layout.png)
+![Final layout of run 14](runs/14-final-layout.png)
 
-The RTL is frozen at commit 00f78c1 (specification, RTL freeze).
+## Release 1.0
+
+Release 1.0 is the design at commit d5da449. Run 14 built it with
+`make -j2 signoff`, from synthesis to a routed, filled GDS, the whole
+sign-off and the hand-off views, and ended with `SIGNOFF PASS wenc: 28 passed`, `signoff/pending`
+empty and every project script passing (runs/14-release.rst). The run began
+in a clean checkout of commit 28ee34e with an empty build folder. Its ECO
+stage failed three times (twice in the detailed router, once with 15 nets
+left without wires, which sign-off found), and after each of the three fixes
+to `flow/eco.tcl` (commits 430cc09, d20f65e and d5da449) the same command in
+the same checkout redid the ECO stage, the final database, sign-off and the
+scripts. The stages before the ECO stage were reused, because their inputs
+had not changed. The commits after d5da449 change only documents and run
+records.
+
+The RTL is frozen at commit 00f78c1 and the outline at 221.184 x 138.240 um
+(specification, RTL freeze).
+
+What is closed: every target in the table below is met on run 14, and no miss
+is listed in `signoff/pending`.
+
+What rests on estimates: the kit's SRAM views are typical only, with no
+layout. Timing through the macros, the power and the IR drop are therefore
+estimates, and DRC and LVS treat the macros as black boxes. The chip team
+must repeat them with the real memory views (integration notes, SRAM macros).
+
+What is open or weak:
+
+* Mutants 93, 95 and 107 survive the sign-off mutation check (17 of 20 in
+  control logic, limit 14). 95 and 107 hold a root clock gate open. No port
+  shows it, and the sign-off bench may only use the ports, so the project's
+  own `make idle-gates` catches both instead. 93 shows only with a core reset
+  of one cycle, and the specification requires four (runs/04).
+* Setup at SS is +6.6 ps and hold at FF +4.9 ps (shift), both on AXI4-Lite
+  input paths, where run 12 had +42.7 ps and +4.8 ps. The ECO pass that mends
+  hold in shift put hold cells on those inputs, and the next setup pass won
+  the func setup back with threshold-voltage swaps to just above its 5 ps
+  margin (runs/14). The chip sees the +4.9 ps as a hold constraint on
+  `s_axil_wstrb[1]` in test.
+* 2,986 hold cells, 5.4% of the standard-cell area
+  (limit 10%). Most were placed on placement estimates, and many are not
+  needed on the routed layout (runs/13). They are not removed.
+* The timing models cover the func mode only. The chip SDC must add a
+  two-cycle exception on the AXI4-Lite port (integration notes, Timing model
+  and chip constraints).
+* DRC samples 65 of the 322 windows of the die, as the tool does, and LVS
+  extracts no devices, because ASAP7 has no LVS deck.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and
@@ -24,43 +64,42 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`; each names its run and the
-commit it was made from. Timing figures before routing use placement
-parasitics and ideal clocks, and every figure that rests on the
-typical-only SRAM views is an estimate.
+Figures are run 14's (commit d5da449) unless a row names another record.
+Timing figures are signoff's, on its own extraction at each corner, and every
+figure that rests on the typical-only SRAM views is an estimate.
 
-| target | limit | measured | run | status |
+| target | limit | measured | source | status |
 |---|---|---|---|---|
 | sustained rate | 896 cycles per codeword | 896 (`FIGURE cycles_per_codeword`) | bench `test=workload` | met on the RTL |
-| testbench | all runs pass | 11 of 11 on the RTL, on the synthesized and on the final netlist, from three random starts and all ones | run 12 (`bench`, `gatesim`) | met |
-| coverage | 90% of lines and branches | 100% lines, 99.16% branches | runs/04, run 12 | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | runs/04, run 12 | met, 3 survivors listed |
-| equivalence, final to synthesized and to the RTL | proved | `equiv` and `rtl` pass | run 12 | met |
+| testbench | all runs pass | 11 of 11 on the RTL, on the synthesized and on the final netlist, from three random starts and all ones (gatesim 22 of 22) | `bench`, `gatesim` | met |
+| coverage | 90% of lines and branches | 100% lines, 99.16% branches | `coverage` | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `mutants`, runs/04 | met, 3 survivors listed |
+| root clock gates at rest | every gate shut | 0 edges on all seven gated clocks in both pauses; the held-awake copy fails | `make idle-gates` | met on the RTL |
+| equivalence, final to synthesized and to the RTL | proved | `equiv` and `rtl` pass | `equiv`, `rtl` | met |
 | cells at synthesis | about 48,000 | 38,529 (K = 8) | runs/01 | K = 16 gives 57,554 |
-| utilization at floorplan | 48%, 1.6:1 east-west | 48.08%, 221.184 x 138.240 um | runs/03, run 12 | met; 51.7% at the end (run 12) |
-| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +42.7 ps (+171.2 TT, +233.5 FF) | run 12, signoff | met |
-| hold at SS, TT and FF | no violation | +19.5 ps SS, +14.6 ps TT, +4.8 ps FF in func and in shift | run 12, signoff | met |
-| clocks (tree, slew, port registers) | signoff `clocks` | 13 of 13 items; clock-pin slew at TT 50.8 ps (limit 60); port skew at SS 22.8 ps core (limit 45.5), 7.2 ps control (limit 90.9) | run 12 | met |
-| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 53.8 / 10.5 ps, insertion 299.3 / 332.2 ps, macros 61.0 ps off the flop mean, hold cells 7.1%; clock-pin slew at TT 50.8 / 16.1 ps (limit 60) | run 12, `make clock-report-final` | met |
-| scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360; shift simulation of the final netlist, 0 wrong bits | run 12, `make scan-shift` | met |
-| no unknown control output after reset | none | none (Icarus, both resets low at start) | run 12, `make fourstate` | met |
-| idle power | 15% of full load | 3.25% of standard-cell power (15.958 mW sustained, 0.519 mW idle; estimate, typical views) | run 12, `make power-ratio` | met |
-| SLVT share | 25% of cells | 2.3% of cells, 4.0% of area | run 12, `make cell-mix` | met |
-| routing | no marker | 0 markers | run 12 | met |
-| DRC, LVS | kit deck clean | DRC 3 of 3, LVS 7 of 7 items pass | run 12, signoff | met (the macros have no layout in the kit) |
-| power, static IR drop | 2% per rail | 57.05 mW at the workload (40.59 mW in the SRAM macros), 0.75% drop (estimates: typical-only SRAM views) | run 12, signoff | met |
-
-Timing figures are signoff's, on its own extraction at each corner; figures
-that rest on the typical-only SRAM views are estimates.
+| outline | die area at most 30,577 um2, 48% at freeze, 1.6:1 | 221.184 x 138.240 um, 30,576.5 um2, 48.08% | `make check-floorplan`, limits | met; 51.4% at the end |
+| setup at SS | 909 ps, 27 ps uncertainty, 5% OCV | WNS +6.6 ps (`s_axil_araddr[10]` to `u_control.s_axil_rdata[1]`), +161.9 ps TT, +233.2 ps FF | signoff | met |
+| hold at SS, TT and FF | no violation | +22.0 ps SS, +14.5 ps TT, +6.1 ps FF in func; +4.9 ps FF in shift (`s_axil_wstrb[1]` to `u_control.gen_addr[9]`) | signoff | met |
+| clocks (tree, slew, port registers) | signoff `clocks` | 13 of 13 items; clock-pin slew at TT 51.3 ps (limit 60); port skew at SS 36.1 ps core (limit 45.5), 7.0 ps control (limit 90.9) | signoff | met |
+| clock report, routed (SS, extracted) | skew 80 ps, insertion 350 ps core, 420 ps control, hold cells 10% of cell area | skew 53.4 / 11.3 ps, insertion 297.9 / 337.9 ps, macros 8.5 ps off the flop mean, hold cells 2,986 (5.4%); clock-pin slew at TT 51.3 / 15.5 ps (limit 60) | `make clock-report-final`, views | met |
+| scan | chains of at most 500 flops | 15 of 280 to 281 and one of 360, each gated branch kept together within its region; shift simulation of the final netlist, 0 wrong bits | `make scan-shift` | met |
+| no unknown control output after reset | none | none (Icarus, both resets low at start) | `make fourstate` | met |
+| idle power | 15% of full load | 3.26% of standard-cell power (15.989 mW sustained, 0.521 mW idle; estimate, typical views) | `make power-ratio` | met |
+| SLVT share | 25% of cells | 2.4% of cells, 4.1% of area | `make cell-mix` | met |
+| routing | no marker | 0 markers, 289,339 um, 370,540 vias | signoff | met |
+| DRC, LVS | kit deck clean | DRC 3 of 3 (258 rules on 65 of 322 windows), LVS 7 of 7, 0 opens and 0 shorts | signoff | met (the macros have no layout in the kit) |
+| power, static IR drop | 2% per rail | 57.08 mW at the workload (40.59 mW in the SRAM macros), static drop 0.76% VSS, 0.74% VDD (estimates: typical-only SRAM views) | signoff | met |
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It checks the reference model, holds
 the flow SDC to the functional SDC less its case analysis (`make check-sdc`), runs
-`signoff run signoff/wenc.toml --only lock,design,bench,coverage,mutants`, synthesizes the
-block, takes it through floorplan and placement, runs `signoff run --early` on
-the placed database and holds the placement to the floorplan and scan
-targets. It took 1,005 s at commit caa21c3.
+`signoff run signoff/wenc.toml --only lock,design,bench,coverage,mutants`, checks
+that every root clock gate stays shut while the design rests (`make idle-gates`),
+synthesizes the block, takes it through floorplan and placement, runs
+`signoff run --early` on the placed database and holds the placement to the
+frozen outline and to the floorplan and scan targets. With an empty HOME and an
+empty build folder it passed 11 of 11 steps in 997 s at commit 71ba100.
 
 Other targets:
 
@@ -72,20 +111,22 @@ Other targets:
 | `make bench` | the testbench through `signoff` |
 | `make synth` | synthesis into `build/wenc/synth/` |
 | `make floorplan`, `make place` | the floorplan, scan and placement stages |
-| `make check-floorplan`, `make check-place` | the floorplan, scan and supply checks |
+| `make check-floorplan`, `make check-place` | the floorplan, scan and supply checks; the floorplan check also runs once on a copy whose die is one site wider, which must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make clock-report` | the clock tree, repair in both modes, and the clock report at placement estimates |
 | `make grt`, `make route` | global routing with repair, then detailed routing (12 threads) |
 | `make finish`, `make eco` | fill, then the scripted ECO stage (a macro-clock pass, then six timing passes of one corner and one mode each) and the final database, netlist and GDS |
-| `make views` | the hand-off views: LEF, Liberty at SS, TT and FF (a session each, from an SDC without a driving cell), SPEF per corner, netlist, SDC per mode, GDS |
+| `make views` | the hand-off views: LEF, Liberty at SS, TT and FF (a session each, from an SDC without a driving cell, with the `clk_ctrl` ports related to `clk`), SPEF per corner, netlist, SDC per mode, GDS and the routed clock report |
 | `make signoff` | rebuilds what is out of date, then the whole `signoff run` and the project's own scripts on the final database, the clock report on extracted parasitics and the views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make fourstate`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts |
+| `make fourstate`, `make idle-gates`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts; `idle-gates` also runs once on a copy of the RTL whose engine gate is held awake, which must fail |
 
 Each stage is redone when the content of its inputs changes.
 
-`make -j2 signoff` from a clean checkout with an empty build folder took 187
-minutes on 15 cores, with 4 threads a stage and 12 for detailed routing and
-the ECO stage (run 12).
+In run 14, on 15 cores with 4 threads a stage and 12 for detailed routing and
+the ECO stage, synthesis to fill took 47 minutes from an empty build folder,
+the ECO stage 32 minutes (26 of them in its one reroute), and sign-off with the
+project's scripts and the views 40 minutes. Run 12, one
+uninterrupted `make -j2 signoff` from a clean checkout, took 187 minutes.
 
 ## Tools
 
