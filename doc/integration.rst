@@ -12,7 +12,9 @@ and registers in the Manaslu-WENC interface document.
 
 The measured figures in these notes name their run. Run 14 is the release
 (commit d5da449), which passed sign-off in the func and shift modes at SS,
-TT and FF. Where a table still gives run 12 (commit edb95db, also signed
+TT and FF. Run 15 rebuilt the release (commit a100864, the same design) from
+an empty build folder and gave the same netlist, layout, views and sign-off
+figures, so the figures of run 14 are also run 15's. Where a table still gives run 12 (commit edb95db, also signed
 off), the figure was not measured again on the release. The kit's SRAM views are typical only, so
 timing through the macros, power and IR drop are estimates (see SRAM
 macros).
@@ -278,6 +280,15 @@ ports, from ``s_axil_araddr[10]`` to the ``s_axil_rdata[1]`` register, so
 the 900 ps budget of the AXI4-Lite inputs has almost no reserve at SS. A
 launching register in the chip whose clock arrives earlier than the mean
 arrival inside the block takes the difference from these hold margins.
+
+The worst hold inside the block at FF is +6.1 ps in func (a scan hop,
+``u_input_coder.step[3]`` to the SI pin of ``u_parity_engine.generator[219]``)
+and +4.9 ps in shift (above). In OpenROAD flat timing of a top with a block
+inside has read hold on the block's internal paths 4 to 6 ps worse than the
+block timed alone (the closing notes of the installed ``signoff`` command,
+``signoff help closing``, section asap7 at 20,000 cells and more). These
+margins leave no reserve for that: time hold flat at FF, in func and in shift,
+with the block's netlist and SPEF inside the chip.
 
 Timing model and chip constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,27 +8,27 @@ parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
 with 18 SRAM macros and 38,529 standard cells at synthesis.
 
-![Final layout of run 14](runs/14-final-layout.png)
+![Final layout of release 1.0, runs 14 and 15](runs/15-final-layout.png)
 
 ## Release 1.0
 
-Release 1.0 is the design at commit d5da449. Run 14 built it with
-`make -j2 signoff`, from synthesis to a routed, filled GDS, the whole
-sign-off and the hand-off views, and ended with `SIGNOFF PASS wenc: 28 passed`, `signoff/pending`
-empty and every project script passing (runs/14-release.rst). The run began
-in a clean checkout of commit 28ee34e with an empty build folder. Its ECO
-stage failed three times (twice in the detailed router, once with 15 nets
-left without wires, which sign-off found), and after each of the three fixes
-to `flow/eco.tcl` (commits 430cc09, d20f65e and d5da449) the same command in
-the same checkout redid the ECO stage, the final database, sign-off and the
-scripts. The stages before the ECO stage were reused, because their inputs
-had not changed. The commits after d5da449 change only documents and run
-records.
+Release 1.0 is commit a100864, whose RTL, constraints and flow are those of
+commit d5da449. Run 15 built it with one uninterrupted
+`make -j2 signoff SIGNOFF_ARGS=--record` in a fresh clone of a100864 with an
+empty build folder, from synthesis to a routed, filled GDS, the whole
+sign-off, the project's scripts and the hand-off views, in 133 minutes on 15
+cores (runs/15-clean-rebuild.rst). It ended with
+`SIGNOFF PASS wenc: 28 passed`, `signoff/pending` empty and every project
+script passing. Its final netlist, DEF, LEF and Liberty views are
+byte-identical to those of run 14 (runs/14-release.rst), which first built
+the design in four starts of the same command around three fixes to the ECO
+stage, and its GDS has no difference from run 14's under `strmcmp`. The
+commits after a100864 change only documents and run records.
 
 The RTL is frozen at commit 00f78c1 and the outline at 221.184 x 138.240 um
 (specification, RTL freeze).
 
-What is closed: every target in the table below is met on run 14, and no miss
+What is closed: every target in the table below is met on run 15, and no miss
 is listed in `signoff/pending`.
 
 What rests on estimates: the kit's SRAM views are typical only, with no
@@ -48,7 +48,10 @@ What is open or weak:
   hold in shift put hold cells on those inputs, and the next setup pass won
   the func setup back with threshold-voltage swaps to just above its 5 ps
   margin (runs/14). The chip sees the +4.9 ps as a hold constraint on
-  `s_axil_wstrb[1]` in test.
+  `s_axil_wstrb[1]` in test. The smallest hold margins at FF, +4.9 ps in
+  shift and +6.1 ps in func (a scan hop), leave no reserve for the 4 to 6 ps
+  by which flat timing of a top has read a block's internal hold worse than
+  the block alone; the integration notes ask the chip team to time hold flat.
 * 2,986 hold cells, 5.4% of the standard-cell area
   (limit 10%). Most were placed on placement estimates, and many are not
   needed on the routed layout (runs/13). They are not removed.
@@ -64,7 +67,8 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are run 14's (commit d5da449) unless a row names another record.
+Figures are run 15's (commit a100864), equal to run 14's (commit d5da449),
+unless a row names another record.
 Timing figures are signoff's, on its own extraction at each corner, and every
 figure that rests on the typical-only SRAM views is an estimate.
 
@@ -99,7 +103,8 @@ that every root clock gate stays shut while the design rests (`make idle-gates`)
 synthesizes the block, takes it through floorplan and placement, runs
 `signoff run --early` on the placed database and holds the placement to the
 frozen outline and to the floorplan and scan targets. With an empty HOME and an
-empty build folder it passed 11 of 11 steps in 997 s at commit 71ba100.
+empty build folder it passed 11 of 11 steps in 997 s at commit 71ba100, and
+the repository's CI passed on commit a100864 in 930 s.
 
 Other targets:
 
@@ -122,11 +127,11 @@ Other targets:
 
 Each stage is redone when the content of its inputs changes.
 
-In run 14, on 15 cores with 4 threads a stage and 12 for detailed routing and
-the ECO stage, synthesis to fill took 47 minutes from an empty build folder,
-the ECO stage 32 minutes (26 of them in its one reroute), and sign-off with the
-project's scripts and the views 40 minutes. Run 12, one
-uninterrupted `make -j2 signoff` from a clean checkout, took 187 minutes.
+In run 15, one uninterrupted `make -j2 signoff SIGNOFF_ARGS=--record` from a
+fresh clone and an empty build folder, on 15 cores with 4 threads a stage and
+12 for detailed routing and the ECO stage, took 133 minutes: synthesis to fill
+49 minutes, the ECO stage 41 (29 of them in its one reroute), and sign-off
+with the project's scripts and the views 43.
 
 ## Tools
 
