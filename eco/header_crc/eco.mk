@@ -8,7 +8,8 @@ HC_ECO_DIR := $(HC)/eco
 
 .PHONY: header-crc-src header-crc-synth header-crc-patch header-crc header-crc-views header-crc-final-spef \
   header-crc-fourstate header-crc-idle-gates header-crc-scan-shift header-crc-cell-mix header-crc-power-ratio \
-  header-crc-clock-report header-crc-signoff-run header-crc-own-scripts header-crc-bench header-crc-sees-change
+  header-crc-clock-report header-crc-signoff-run header-crc-own-scripts header-crc-bench header-crc-sees-change \
+  header-crc-prove
 
 # patched copy of the sources
 header-crc-src: $(HC_SRC)/design.json
@@ -27,6 +28,18 @@ header-crc-bench: $(HC_SRC)/design.json
 # the patched bench on release 1.0's RTL, which must fail on the header
 header-crc-sees-change: $(HC_SRC)/design.json
 	bash eco/header_crc/sees_change.sh
+
+# proof that every header of the patched input coder is a multiple of x^4 + x + 1
+# The proof must fail on release 1.0's input coder and on a copy of the patched one whose CRC
+# leaves out field bit 11, which the bench never sets.
+header-crc-prove: $(HC_SRC)/design.json
+	mkdir -p $(HC)/proof
+	bash eco/header_crc/prove_crc.sh
+	bash eco/header_crc/prove_crc.sh --expect-fail rtl/wenc_input_coder.sv
+	sed 's/feedback = header_fields\[n\] ^ remainder\[3\];/feedback = (n == 11 ? 1'"'"'b0 : header_fields[n]) ^ remainder[3];/' \
+	  $(HC_SRC)/rtl/wenc_input_coder.sv > $(HC)/proof/coder_without_bit_11.sv
+	! cmp -s $(HC_SRC)/rtl/wenc_input_coder.sv $(HC)/proof/coder_without_bit_11.sv
+	bash eco/header_crc/prove_crc.sh --expect-fail $(HC)/proof/coder_without_bit_11.sv
 
 # synthesis of the patched copy with release 1.0's settings
 header-crc-synth: $(HC)/synth/1_synth.v
@@ -112,7 +125,7 @@ header-crc-clock-report: $(HC)/final.spef
 
 # sign-off of release 1.1 and its own scripts, each step's exit status in $(HC)/status
 HC_STATUS := $(HC)/status
-HC_OWN_SCRIPTS := sees-change final-spef fourstate idle-gates scan-shift cell-mix power-ratio clock-report views
+HC_OWN_SCRIPTS := prove sees-change final-spef fourstate idle-gates scan-shift cell-mix power-ratio clock-report views
 
 header-crc-signoff-run: $(HC)/final.gds
 	mkdir -p $(HC_STATUS) $(HC)/logs
