@@ -27,7 +27,9 @@ nibble to a CRC-4 (specification, Header). It was made as a functional ECO on
 the routed database of release 1.0: 101 cells were added, the 32 gates of the
 old check were removed, and 16 cells on the new paths were swapped to SLVT.
 No cell of release 1.0 moved, and the outline, pins, ports and clock tree are
-unchanged. Run 17 built and signed off both releases.
+unchanged. Run 18 built and signed off both releases in one run from a clean
+checkout. Its views equal run 17's, but for the SPEF's date line and the
+order of two lines in the SDC views (runs/18).
 
 Take again from ``build/header_crc/views/``: the GDS, the netlist, the SPEF
 and the three Liberty views, whose tables moved by at most 3.6 ps at SS and

@@ -5,7 +5,7 @@ One row a run that decided something; the record beside it gives the
 diagnosis. WNS and TNS are setup at SS under the func SDC; hold is in func at the
 corner named. Run 05 is at placement estimates and run 06 at global-route
 estimates, on a scratch clock tree of the previous netlist. Run 08 stopped in
-detailed routing (global-route figures); the figures of runs 09 to 12, 14 and 15 are
+detailed routing (global-route figures); the figures of runs 09 to 12 and 14 to 18 are
 signoff's, hold in shift. Run 13 starts from run 12's placement with the flow
 changes it records, and gives global-route estimates with both corners in one
 session.
@@ -30,6 +30,7 @@ run   stage reached        WNS (ps)  TNS    hold (ps)    overflow  DRC    cell u
 15    release 1.0, clean   +6.6      0      +4.9 FF      0         0      5,655      15-clean-rebuild
 16    1.1 ECO, trials      +7.0      0      +5.1 FF      0         0      5,663      16-header-crc-trial
 17    release 1.1, clean   +7.0      0      +5.1 FF      0         0      5,663      17-release-1-1
+18    release 1.1, clean   +7.0      0      +5.1 FF      0         0      5,663      18-release-1-1-clean
 ====  ===================  ========  =====  ===========  ========  =====  =========  ========================
 
 Cell area is standard cells after the stage, macros (9,113 um2) aside.

@@ -8,11 +8,11 @@ parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
 with 18 SRAM macros and 38,529 standard cells at synthesis.
 
-![Final layout of release 1.1, run 17](runs/17-final-layout.png)
+![Final layout of release 1.1, run 18](runs/18-final-layout.png)
 
 ## Release 1.1
 
-Release 1.1 is commit e44721c (ECO stage of da472f8, sign-off configuration of 92f1579). It changes one thing: bits 39:36 of each
+Release 1.1 is commit 6e225ef. It changes one thing: bits 39:36 of each
 codeword header carry a CRC-4 of bits 35:0 (generator x^4 + x + 1) in place
 of the XOR of the nine nibbles, because two errors in the same bit of two
 nibbles cancel in the XOR (specification, Header). Ports, registers, rate,
@@ -30,28 +30,29 @@ locked, routes the touched nets incrementally, runs release 1.0's six timing
 passes and writes the final database, netlist, GDS and views into
 `build/header_crc/`.
 
-Run 17 built both releases with one `make signoff SIGNOFF_ARGS=--record`
-in a fresh clone with an empty build folder (runs/17-release-1-1.rst).
-Release 1.0's part gave `SIGNOFF PASS wenc` with run 15's figures and the
-same `final.def` and `final.v`, so the frozen flow is shown unchanged.
-Release 1.1's part built the ECO database, and its sign-off at da472f8 gave
-27 passed with power and ir failed on the workload run's name. With that
-name corrected (92f1579) the same database gave
-`SIGNOFF PASS wenc_header_crc: 29 passed` (12:04, run 17). Every script of
-both releases passed; release 1.1's power-ratio passed once the copy took
-`constraints/` (e44721c, 3.26%, an estimate). The make took 2 h 17 min.
+Run 18 built both releases with one uninterrupted
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of 6e225ef with an
+empty build folder, in 143 minutes on 15 cores, exit 0
+(runs/18-release-1-1-clean.rst). It gave `SIGNOFF PASS wenc: 28 passed` and
+`SIGNOFF PASS wenc_header_crc: 29 passed`, and every project script of both
+releases passed. Release 1.0's `final.def` (md5
+b92b79df0f1904c85d9cfa7540436215) and `final.v` (md5
+9e20cc40dbced08780759605a2fea56f) are those of run 15, so the frozen flow is
+shown unchanged. Release 1.1's `final.def` has md5
+e050904f16af81fb97d61cc6b8411de4 and its `final.v` md5
+89b2f53583a7946c861cb1cc9348a938, the same as in runs 16 and 17.
 
-| figure (signoff) | release 1.0, run 15 | release 1.1, run 17 |
+| figure (signoff, run 18) | release 1.0 | release 1.1 |
 |---|---|---|
 | setup at SS, TT, FF (func) | +6.6, +161.9, +233.2 ps | +7.0, +164.2, +233.8 ps |
 | hold at SS, TT, FF (func) | +22.0, +14.5, +6.1 ps | +23.4, +15.6, +7.0 ps |
 | hold at FF in shift | +4.9 ps | +5.1 ps |
 | cells, standard-cell area, utilization | 40,972, 5,654.5 um2, 51.4% | 41,041, 5,663.3 um2, 51.4% |
 | wire, vias, router markers | 289,339 um, 370,540, 0 | 289,650 um, 371,491, 0 |
-| power at the workload (estimate) | 57.08 mW | 57.08 mW |
-| clock insertion / skew at SS, clk_core | 297.9 / 53.4 ps | 297.4 / 52.5 ps |
-| hold cells | 2,986, 5.4% of cell area | +23.4, +15.6, +7.0 psCELLS |
-| coverage, mutants | 100% / 99.16%, 30 of 30, 17 of 20 | 100% / 99.16%, 30 of 30, 17 of 20 |
+| power at the workload, IR drop (estimates) | 57.08 mW, 0.76% | 57.08 mW, 0.76% |
+| clk_core insertion / skew at SS | 297.9 / 53.4 ps | 297.4 / 52.5 ps |
+| hold cells | 2,986, 5.4% of cell area | 2,986, 5.4% of cell area |
+| coverage (lines, branches), mutants (all, control) | 100%, 99.16%; 30 of 30, 17 of 20 | 100%, 99.16%; 30 of 30, 17 of 20 |
 
 The `frozen` check of release 1.1 against release 1.0's final database: ports, pins, pin order, outline, clock tree and placement unchanged; 101 cells added, 32 removed (the old check, listed under `except`), 10 resized (threshold-voltage swaps in place), 0 moved, 337 nets rerouted. The goals bound these at 200, 64 and 360, about twice the 101 cells, 32 gates and 179 nets that the change needs at synthesis.
 
@@ -59,16 +60,23 @@ What is closed in release 1.1: the header check of the specification, proved
 by `equiv` against the resynthesized patched RTL and by `rtl` against the
 patched RTL, with the patched bench passing on the RTL, the resynthesized
 netlist and the final netlist (`gatesim`), and failing on release 1.0's RTL
-(`make header-crc-sees-change`, every run fails on the header). Release 1.0's
-weaknesses below carry over unchanged: the thin setup and hold margins on the
-AXI4-Lite inputs, the surviving mutants 93, 95 and 107, and the estimates
-that rest on the typical-only SRAM views.
+(`make header-crc-sees-change`, every run fails on the header). The bench's
+runs reach codeword indices below 16 only, so header bits 4 to 11 are never
+set in simulation; `make header-crc-prove` proves with Yosys's SAT solver
+that every header the patched input coder loads is a multiple of
+x^4 + x + 1 for every register and input value, and the proof fails, with a
+counterexample, on release 1.0's input coder and on a copy whose CRC leaves
+out field bit 11. Release 1.0's weaknesses below carry over unchanged: the
+thin setup and hold margins on the AXI4-Lite inputs, the surviving mutants
+93, 95 and 107, and the estimates that rest on the typical-only SRAM views.
 
-What is open in release 1.1: the release run was not one uninterrupted `make signoff`: the sign-off
-and power-ratio of release 1.1 were run again after two fixes found on run 16
-while run 17 was under way (runs/17). The patch stage routes four router
-iterations and leaves a recheck mark on net5934's SE pin stub, which sign-off's
-checker passes (runs/16).
+What stays open in release 1.1: the patch stage routes four router
+iterations and leaves a recheck mark on net5934's SE pin stub, which
+sign-off's routing and drc checks pass (runs/16). The incremental router also
+changes the routing of about 105 untouched nets, mostly pin stubs and some
+clock nets, up to 170 um from the change (runs/18); the clock figures moved by
+less than 1 ps. If a later ECO pass on release 1.1's database had to reroute,
+it could meet the router's DRT-1231 stop on that pin; none did.
 
 Release 1.0 stays buildable. `make eco` or `make signoff` builds its
 database in `build/wenc/` from the committed `rtl/` and `flow/`, and
@@ -169,9 +177,13 @@ the flow SDC to the functional SDC less its case analysis (`make check-sdc`), ru
 that every root clock gate stays shut while the design rests (`make idle-gates`),
 synthesizes the block, takes it through floorplan and placement, runs
 `signoff run --early` on the placed database and holds the placement to the
-frozen outline and to the floorplan and scan targets. With an empty HOME and an
-empty build folder it passed 11 of 11 steps in 997 s at commit 71ba100, and
-the repository's CI passed on commit a100864 in 930 s.
+frozen outline and to the floorplan and scan targets. For release 1.1 it runs
+`signoff run signoff/wenc_header_crc.toml --only lock,design,bench` on the
+patched copy beside synthesis (`make header-crc-bench`) and the header CRC
+proof (`make header-crc-prove`). With an empty HOME and an empty build folder
+it passed 11 of 11 steps in 997 s at commit 71ba100 (before release 1.1's
+steps), and the repository's CI passed on commit 6a58d1c, with the patched
+copy's bench, in 908 s.
 
 Other targets:
 
@@ -189,8 +201,14 @@ Other targets:
 | `make grt`, `make route` | global routing with repair, then detailed routing (12 threads) |
 | `make finish`, `make eco` | fill, then the scripted ECO stage (a macro-clock pass, then six timing passes of one corner and one mode each) and the final database, netlist and GDS |
 | `make views` | the hand-off views: LEF, Liberty at SS, TT and FF (a session each, from an SDC without a driving cell, with the `clk_ctrl` ports related to `clk`), SPEF per corner, netlist, SDC per mode, GDS and the routed clock report |
-| `make signoff` | rebuilds what is out of date, then the whole `signoff run` and the project's own scripts on the final database, the clock report on extracted parasitics and the views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds what is out of date for both releases, then runs side by side the whole `signoff run` of each release and the project's own scripts on each final database (for release 1.1 also the header CRC proof and the sees-change run), the clock report on extracted parasitics and the views; it fails if any step of either release fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make fourstate`, `make idle-gates`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts; `idle-gates` also runs once on a copy of the RTL whose engine gate is held awake, which must fail |
+| `make header-crc-src` | release 1.1's patched copy of the sources, with its cases, in `build/header_crc/src/` |
+| `make header-crc-bench` | the patched copy's bench through `signoff/wenc_header_crc.toml` |
+| `make header-crc-prove` | a SAT proof (Yosys) that every header the patched input coder loads is a multiple of x^4 + x + 1, for every register and input value; it must then fail, with a counterexample, on release 1.0's input coder and on a copy whose CRC leaves out field bit 11 |
+| `make header-crc-sees-change` | the patched bench on release 1.0's input coder, which must fail on the header in every run |
+| `make header-crc` | the ECO stage: patched synthesis, the patch on release 1.0's final database, release 1.0's six timing passes, and release 1.1's final database, netlist and GDS in `build/header_crc/` |
+| `make header-crc-views` | release 1.1's hand-off views |
 
 Each stage is redone when the content of its inputs changes.
 
