@@ -181,9 +181,9 @@ frozen outline and to the floorplan and scan targets. For release 1.1 it runs
 `signoff run signoff/wenc_header_crc.toml --only lock,design,bench` on the
 patched copy beside synthesis (`make header-crc-bench`) and the header CRC
 proof (`make header-crc-prove`). With an empty HOME and an empty build folder
-it passed 11 of 11 steps in 997 s at commit 71ba100 (before release 1.1's
-steps), and the repository's CI passed on commit 6a58d1c, with the patched
-copy's bench, in 908 s.
+it passed 13 of 13 steps in 1,285 s at commit 7def612 (the patched copy's
+bench 169 s beside synthesis, the proof 1 s), and the repository's CI passed
+on commit 6a58d1c, with the patched copy's bench, in 908 s.
 
 Other targets:
 
