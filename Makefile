@@ -181,12 +181,14 @@ STATUS := $(BUILD)/status
 OWN_SCRIPTS := final-spef fourstate idle-gates scan-shift cell-mix power-ratio clock-report-final views
 
 # Release 1.1's ECO stage starts from release 1.0's final database and runs beside release 1.0's
-# sign-off, so 'make signoff' runs its parts three at a time.
-SIGNOFF_PARALLEL := 3
+# sign-off; release 1.2's recovery starts from release 1.1's final database and runs beside the
+# sign-offs of releases 1.0 and 1.1. 'make signoff' runs its parts four at a time.
+SIGNOFF_PARALLEL := 4
 
 signoff:
 	failed=0; \
-	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-run own-scripts header-crc-signoff-run header-crc-own-scripts || failed=1; \
+	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-run own-scripts header-crc-signoff-run header-crc-own-scripts \
+	  hold-recovery-signoff-run hold-recovery-own-scripts || failed=1; \
 	for step in signoff-run $(OWN_SCRIPTS); do \
 	  code=$$(cat $(STATUS)/$$step 2>/dev/null || echo missing); \
 	  echo "signoff: release 1.0 $$step exit $$code"; \
@@ -195,6 +197,11 @@ signoff:
 	for step in signoff-run $(HC_OWN_SCRIPTS); do \
 	  code=$$(cat $(HC_STATUS)/$$step 2>/dev/null || echo missing); \
 	  echo "signoff: release 1.1 $$step exit $$code"; \
+	  [[ $$code == 0 ]] || failed=1; \
+	done; \
+	for step in signoff-run $(HR_OWN_SCRIPTS); do \
+	  code=$$(cat $(HR_STATUS)/$$step 2>/dev/null || echo missing); \
+	  echo "signoff: release 1.2 $$step exit $$code"; \
 	  [[ $$code == 0 ]] || failed=1; \
 	done; \
 	exit $$failed
@@ -295,5 +302,6 @@ ci:
 	bash .ci/run
 
 include eco/header_crc/eco.mk
+include eco/hold_recovery/recovery.mk
 
 FORCE:

@@ -45,13 +45,56 @@ puts "clock_report: [file tail $report_db], $corner corner, $parasitics"
 
 set block [ord::get_db_block]
 set failures 0
+
+# Optional: CLOCK_FIGURES names a file that takes each figure, and CLOCK_REFERENCE the figures of an
+# earlier release, against which each figure in ps may grow by CLOCK_REFERENCE_GROWTH ps at most.
+# HOLD_SHARE_LIMIT tightens the hold-buffer share's limit (10% by the requirements).
+set figures_file {}
+if {[info exists ::env(CLOCK_FIGURES)]} {
+  set figures_file [open [file normalize $::env(CLOCK_FIGURES)] w]
+}
+set reference [dict create]
+if {[info exists ::env(CLOCK_REFERENCE)]} {
+  set handle [open [file normalize $::env(CLOCK_REFERENCE)]]
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
+      error "clock_report: cannot read '$line' in $::env(CLOCK_REFERENCE)"
+    }
+    dict set reference [lindex $fields 0] [lindex $fields 1]
+  }
+  close $handle
+  if {[dict size $reference] == 0} {
+    error "clock_report: no figures in $::env(CLOCK_REFERENCE)"
+  }
+}
+set reference_growth [expr {[info exists ::env(CLOCK_REFERENCE_GROWTH)] ? $::env(CLOCK_REFERENCE_GROWTH) : 2.0}]
+set hold_share_limit [expr {[info exists ::env(HOLD_SHARE_LIMIT)] ? $::env(HOLD_SHARE_LIMIT) : 10.0}]
 proc judge {label value limit unit} {
-  global failures
+  global failures figures_file reference reference_growth
   set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failures
   }
   puts [format "clock_report: %-34s %8.1f %-3s limit %6.1f %s  %s" $label $value $unit $limit $unit $verdict]
+  if {$figures_file ne ""} {
+    puts $figures_file [format "%s\t%.3f" $label $value]
+  }
+  if {[dict size $reference] && $unit eq "ps"} {
+    if {![dict exists $reference $label]} {
+      incr failures
+      puts "clock_report: FAIL no reference figure for $label"
+      return
+    }
+    set bound [expr {[dict get $reference $label] + $reference_growth}]
+    set verdict [expr {$value <= $bound ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+    puts [format "clock_report: %-34s %8.1f %-3s reference %6.1f + %.1f %s  %s" $label $value $unit \
+      [dict get $reference $label] $reference_growth $unit $verdict]
+  }
 }
 proc refuse {message} {
   global failures
@@ -257,11 +300,14 @@ if {$corner eq "slow"} {
   if {$found == 0} {
     refuse "no hold cells found in [file tail $report_db] ($source)"
   } else {
-    judge "hold-buffer share of cell area" [expr {100 * $hold_area / $cell_area}] 10.0 %
+    judge "hold-buffer share of cell area" [expr {100 * $hold_area / $cell_area}] $hold_share_limit %
   }
 }
 
 # Exit non-zero on any failure
+if {$figures_file ne ""} {
+  close $figures_file
+}
 if {$failures} {
   puts "clock_report: $failures figures failed or could not be measured"
   exit 1

@@ -19,6 +19,13 @@ if {$corner ni {slow fast}} {
 if {$mode ni {func shift}} {
   error "eco: ECO_MODE must be func or shift, not $mode"
 }
+# Margins of the repairs, in ps: 5 for releases 1.0 and 1.1; the hold-cell recovery of release
+# 1.2 asks for more
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# A pass mends nothing when its slacks reach these, in ps: 0 for releases 1.0 and 1.1
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
 set eco_dir [file dirname $eco_output]
 set pass [file rootname [file tail $eco_output]]
 set reports $eco_dir/reports
@@ -46,6 +53,7 @@ proc report_slack {label} {
       error "eco: no $check path in $mode at the $corner corner"
     }
     set slack [get_property [lindex $paths 0] slack]
+    set ::last_$check $slack
     append line [format ", %s WNS %.1f ps" $check $slack]
     if {$check eq "hold" || $corner eq "slow"} {
       lappend worst $slack
@@ -80,7 +88,8 @@ set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: $pass before, $slew_misses slew and $cap_misses capacitance misses at the $corner corner"
 
 # Copy the database when there is nothing to mend
-if {$worst >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+if {$worst >= 0 && $slew_misses == 0 && $cap_misses == 0 && $::last_hold >= $hold_target &&
+    ($corner ne "slow" || $::last_setup >= $setup_target)} {
   file copy -force $eco_input $eco_output
   puts "eco: $pass meets its checks, so $eco_output is an unchanged copy"
   exit
@@ -155,18 +164,18 @@ if {$corner eq "slow"} {
   if {[llength $hold_cells]} {
     set_dont_touch $hold_cells
   }
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
   if {[llength $hold_cells]} {
     unset_dont_touch $hold_cells
   }
   set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
   set swapped_slack [get_property [lindex $paths 0] slack]
   puts [format "eco: %s setup WNS %.1f ps after threshold-voltage swaps" $pass $swapped_slack]
-  if {$swapped_slack < 5} {
-    repair_timing -setup -setup_margin 5
+  if {$swapped_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
   }
 }
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 
 # Find the new and the resized cells
 set changed {}
