@@ -159,3 +159,68 @@ Second review
        raises ``SET_START``, so software has a whole set to write the next
        number.
      - Run ``dataset`` (sets of three codewords back to back at full rate).
+
+Release reviews
+---------------
+
+Faults found while preparing a release from the routed database of the one
+before. Each row names the run that found it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - H1
+     - Release 1.1's worst setup path at SS (func, +6.97 ps) runs from
+       ``s_axil_araddr[10]`` to ``u_control.s_axil_rdata[1]`` through
+       ``hold9228``, a hold cell that release 1.0's shift-mode ECO pass put
+       on the port's net ahead of its input buffer (80.9 ps at SS). The net
+       is shared: the read-data select of every ``s_axil_rdata`` bit (func
+       setup) and the ``s_axil_rresp`` registers (shift hold at FF) hang on
+       it. A pass that repairs shift hold at FF sees neither func nor SS, so
+       it buys shift hold with func setup. In release 1.2's recovery the
+       shift pass did it again on ``s_axil_awaddr[10]`` (``hold9378``,
+       ``hold9379``), and func setup at SS stood at -90.7 ps until the next
+       slow-corner func pass.
+     - serious
+     - Release 1.2 times every hold cell in func and shift at SS, TT and FF
+       before it removes or resizes it, and ends the ECO passes with a
+       slow-corner func pass and a fast-corner func pass.
+       ``hold9228`` itself stays: its removal put ``s_axil_rresp[0]`` and
+       ``[1]`` at 10.05 and 10.35 ps in shift at FF, under the 12 ps the
+       choice keeps; moving that delay onto the ``rresp`` branch was not
+       done.
+     - Sign-off of release 1.2 (setup at SS in func); the choice's table
+       ``build/hold_recovery/select/cells.tsv`` and runs/19.
+   * - H2
+     - Hold cells were padded at the clock tree on placement estimates, with
+       a 15 ps margin and both corners in one session, where the divided
+       clock takes the slow corner's latency at the fast corner too. On the
+       routed release 1.1, 2,843 of its 2,986 hold cells keep 30 ps or more of
+       hold slack at FF in func (median 54.0 ps) against an ``HB4xp67``
+       delay of about 40 ps: 5.4% of the cell area goes to hold buffers.
+     - moderate
+     - Release 1.2's recovery removes the hold cells whose removal keeps
+       12 ps of hold slack in every mode and corner and gives others a
+       smaller hold buffer, checked in all six scenarios.
+     - ``make hold-recovery-choose``, ``make hold-recovery-trial`` (a cell
+       that hold needs, removed, shows the miss at FF) and the clock report of
+       release 1.2.
+   * - H3
+     - The shift mode holds ``scan_en`` at 1, so every scan flop takes SI,
+       yet its SDC times hold on D pins, such as ``s_axil_wstrb[1]`` to
+       ``u_control.gen_addr[9]/D`` (+5.10 ps at FF, the worst shift hold of
+       release 1.1). These checks time data that the flop does not capture
+       while ``scan_en`` is 1, and the func mode times the same D pins for
+       the capture cycle. They add hold delay on AXI4-Lite inputs that func
+       setup also uses (H1).
+     - minor
+     - None: the port budgets and the shift SDC stay. An exception would need
+       a proof that every scan flop's SE pin is on the ``scan_en`` tree,
+       which the project does not have pin by pin.
+     - Open (specification, Hold margins).

@@ -19,6 +19,28 @@ off), the figure was not measured again on the release. The kit's SRAM views are
 timing through the macros, power and IR drop are estimates (see SRAM
 macros).
 
+Release 1.2
+-----------
+
+Release 1.2 changes no function. It removes 200 hold cells of release 1.1
+and gives 2,526 others a smaller hold buffer at the same place, adds 96
+cells in the timing passes and swaps 20 cells' threshold voltage; no other
+cell moved, and the outline, pins, ports and clock tree are unchanged
+(run 19, development build; the clean-checkout build of all three releases
+has not been run). Setup at SS is +20.4 ps and hold +11.8 ps (func, FF) and
++12.1 ps (shift, FF), so the block keeps more than the 4 to 6 ps by which
+flat top timing read its internal hold worse.
+
+Take again from ``build/hold_recovery/views/``: the GDS, the netlist, the
+SPEF and the three Liberty views. The Liberty input arcs moved, since hold
+cells on port nets were resized or removed: hold constraints on the
+``s_axis_*`` inputs rose by up to 97.6 ps at SS and 46.0 ps at FF, and setup
+constraints on AXI4-Lite inputs fell by up to 214.4 ps at SS
+(``s_axil_rready``) and 96.0 ps at FF; clock-to-output arcs moved by at most
+5.6 ps. Time the top's hold into ``s_axis_*`` again with these views. The SDC
+views' port delays now refer to ``u_parity_engine.acc_low[112]``. The LEF and
+the model SDCs are unchanged.
+
 Release 1.1
 -----------
 

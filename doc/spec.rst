@@ -614,6 +614,68 @@ Port budgets leave 499 ps from the ``s_axis`` pins, 549 ps to the ``m_axis``
 pins and 918 ps on AXI4-Lite (against ``clk_ctrl``). Every output is driven by
 a register and no path runs from an input port to an output port.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired four times in the flow: at the clock tree (``repair_timing
+-hold`` with a 15 ps margin on placement estimates, func mode, both corners in
+one session, then shift), at global route (10 ps margin, both corners), and in
+the routed ECO passes (5 ps margin, one corner and one mode a pass). Release
+1.1's database holds 2,986 hold cells (2,939 ``HB4xp67``, 45 ``BUFx2``, two
+``BUFx4``), 5.4% of the cell area: 2,911 from the tree's func repair, 14 from
+its shift repair, 40 from global route and 21 from release 1.0's ECO pass 3
+(shift at FF). Timed on the routed parasitics, one corner and one mode a
+session as sign-off does, 2,843 of them keep 30 ps or more of hold slack at FF
+through their output in func (median 54.0 ps) and 325 keep 60 ps or more,
+against an ``HB4xp67`` delay of about 40 ps at FF. The tree's repair padded
+them on placement estimates with both corners loaded at once, where the
+divided clock takes the slow corner's latency at the fast corner too (see
+'signoff help closing'), so it repaired misses that sign-off does not see.
+
+The worst setup path of release 1.1 at SS in func (+6.97 ps) runs from
+``s_axil_araddr[10]`` to ``u_control.s_axil_rdata[1]`` and passes four hold
+cells: ``hold9228`` on the port's net ahead of its input buffer (release 1.0's
+ECO pass 3, shift at FF, 80.9 ps at SS), ``hold6278`` and ``hold6279`` (the
+tree, func; 49.9 and 61.8 ps at SS) and ``hold9203`` (global route, a
+``BUFx2``). ``hold9228`` sits on a shared stretch: the port's net feeds the
+read-data select of every ``s_axil_rdata`` bit, whose setup is critical in
+func, and the ``s_axil_rresp`` registers, whose hold binds in shift. In shift
+every input has a minimum delay of 0 ps against the mean ``clk_core``
+arrival, while in func the AXI4-Lite inputs count from ``clk_ctrl``, whose
+mean arrival is 19 ps later at FF (50 ps at SS, signoff of run 18); so shift asks for more hold delay
+on these inputs than func does, and the pass that repaired shift put it on
+the port's net. The conflict is between func setup and shift hold on paths
+that share that net: at release 1.1, ``hold9228`` keeps 74.4 ps of hold slack
+at FF in shift through its output and 120.6 ps in func, while the func setup
+path through it has +6.97 ps at SS. The second worst setup path (+7.44 ps,
+``u_input_coder.cw_index[4]`` to ``header[39]``, the header CRC) has no hold
+cell on it.
+
+The worst hold paths of release 1.1 at FF have no hold cell on them: in func
+``u_input_coder.step[3]`` to the scan input of
+``u_parity_engine.generator[219]`` (+6.99 ps, a scan hop), in shift
+``s_axil_wstrb[1]`` to the D pin of ``u_control.gen_addr[9]`` (+5.10 ps). The
+ECO passes repaired hold to 5 ps only.
+
+A finding on the shift mode: its SDC holds ``scan_en`` at 1, and every scan
+flop (``SDFHx1``) then takes SI, so the hold checks that shift mode makes on D
+pins (such as the +5.10 ps path above, and the ``s_axil_rresp`` paths) time
+data that the flop does not capture in shift. They cannot fail in silicon
+while ``scan_en`` is 1; the capture cycle that follows is timed by the func
+mode's checks on the same D pins. The proof rests on the cell's function
+(next state SE ? SI : D) and on every scan flop's SE pin being on the
+``scan_en`` tree, which the scan-shift bench exercises but no check of this
+project proves pin by pin. The shift SDC keeps those checks: the port budgets
+stay, and no exception is added.
+
+Release 1.2 recovers hold cells on release 1.1's routed database: it removes
+those whose removal keeps 12 ps of hold on every path through them in func
+and shift at SS, TT and FF, gives others a smaller hold buffer within the
+same slack, and repairs with margins of 20 ps (setup) and 13 ps (hold) in
+the routed passes. Release 1.2 keeps +20.4 ps of setup at SS and +11.8 ps of
+hold at FF in func and +12.1 ps in shift, against goals of 15 and 10 ps, with
+2,882 hold cells (3.4% of cell area; the goal of 3.0% is missed), run 19.
+
 Units
 -----
 

@@ -6,7 +6,7 @@ diagnosis. WNS and TNS are setup at SS under the func SDC; hold is in func at th
 corner named. Run 05 is at placement estimates and run 06 at global-route
 estimates, on a scratch clock tree of the previous netlist. Run 08 stopped in
 detailed routing (global-route figures); the figures of runs 09 to 12 and 14 to 18 are
-signoff's, hold in shift. Run 13 starts from run 12's placement with the flow
+signoff's, hold in shift; run 19's hold is func at FF (shift +12.1 ps). Run 13 starts from run 12's placement with the flow
 changes it records, and gives global-route estimates with both corners in one
 session.
 
@@ -31,6 +31,7 @@ run   stage reached        WNS (ps)  TNS    hold (ps)    overflow  DRC    cell u
 16    1.1 ECO, trials      +7.0      0      +5.1 FF      0         0      5,663      16-header-crc-trial
 17    release 1.1, clean   +7.0      0      +5.1 FF      0         0      5,663      17-release-1-1
 18    release 1.1, clean   +7.0      0      +5.1 FF      0         0      5,663      18-release-1-1-clean
+19    release 1.2          +20.4     0      +11.8 FF     0         0      5,551      19-release-1-2-recovery
 ====  ===================  ========  =====  ===========  ========  =====  =========  ========================
 
 Cell area is standard cells after the stage, macros (9,113 um2) aside.

@@ -33,3 +33,20 @@ wenc_header_crc,setup_slack_ns,0.006974
 wenc_header_crc,synth_cells,38454
 wenc_header_crc,timed_endpoints,21020
 wenc_header_crc,wire_length_um,289650
+wenc_hold_recovery,bench_cycles_per_codeword,896
+wenc_hold_recovery,bench_idle_end_ns,16527.2
+wenc_hold_recovery,bench_idle_start_ns,12891.2
+wenc_hold_recovery,bench_workload_end_ns,17547.8
+wenc_hold_recovery,bench_workload_start_ns,11032.1
+wenc_hold_recovery,cell_area_um2,5551
+wenc_hold_recovery,core_area_um2,29042.4
+wenc_hold_recovery,die_area_um2,30576.5
+wenc_hold_recovery,excepted_endpoints,0
+wenc_hold_recovery,exceptions,4
+wenc_hold_recovery,hold_slack_ns,0.011763
+wenc_hold_recovery,period_ns,0.909
+wenc_hold_recovery,power_mw,57.0119
+wenc_hold_recovery,setup_slack_ns,0.020377
+wenc_hold_recovery,synth_cells,38454
+wenc_hold_recovery,timed_endpoints,21020
+wenc_hold_recovery,wire_length_um,289450

@@ -114,4 +114,18 @@ figure = "power_mw"
 max = 57.08
 
 # size of the change
-# BOUNDS_PENDING
+# The trial of the stage (run 19) added 96 cells (the ECO passes' hold and setup repair), removed
+# 200 hold cells and rerouted 4,349 nets (the removed and resized cells' nets and the passes').
+# Each bound is about twice that, so that a choice that moves with the database still passes and
+# one that goes astray does not.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9000

@@ -8,7 +8,94 @@ parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
 with 18 SRAM macros and 38,529 standard cells at synthesis.
 
-![Final layout of release 1.1, run 18](runs/18-final-layout.png)
+![Final layout of release 1.2, run 19](runs/19-final-layout.png)
+
+## Release 1.2
+
+Release 1.2 is commit COMMIT. It changes no function: it recovers hold-buffer
+area and margin on release 1.1's routed database. Release 1.1 carried 2,986
+hold cells (5.4% of cell area), padded at the clock tree on placement
+estimates with both corners in one session, and its worst setup path at SS
+passed a shift-mode hold cell on the `s_axil_araddr[10]` port net
+(specification, Hold margins; design review H1 to H3).
+
+The recovery stage is in `eco/hold_recovery/`. It times every hold cell of
+release 1.1's final database on its extracted parasitics in func and shift at
+SS, TT and FF, one session each (`scenario.tcl`); proposes to remove the cells
+whose removal keeps 12 ps of hold, plus a 2 ps guard, on every path group
+through them, and to give others a smaller hold buffer within the same slack
+(`choose.py`); checks the proposal in all six scenarios and undoes, largest
+delay first, the changes on any path under 12 ps, until no such path has one;
+removes and resizes the cells on the routed database with every other cell in
+place, routes the changed nets incrementally until the router converges, and
+fills (`recover.tcl`); then runs release 1.0's six timing passes with 20 ps of
+setup and 13 ps of hold margin and writes the final database, netlist, GDS and
+views into `build/hold_recovery/`. `signoff/wenc_hold_recovery.toml` signs it
+off with release 1.1's design, synthesized netlist and bench, and a `[frozen]`
+table on release 1.1's final database.
+
+Run 19 built release 1.2 from release 1.1's database in the development build
+folder and signed it off: `SIGNOFF PASS wenc_hold_recovery: 29 passed`
+(runs/19-release-1-2-recovery.rst). `final.def` md5
+d5ca6c08af1d100440617ab4b9aa585e, `final.v` md5
+1dd6349bbe6c26c23b6a9cc28db0cbbe. The one clean-checkout `make signoff` that
+builds all three releases has not been run; `make signoff` now includes
+release 1.2.
+
+| figure (signoff) | release 1.1 (run 18) | release 1.2 (run 19) | goal |
+|---|---|---|---|
+| setup at SS, TT, FF (func) | +7.0, +164.2, +233.8 ps | +20.4, +197.1, +250.4 ps | 15 ps |
+| hold at SS, TT, FF (func) | +23.4, +15.6, +7.0 ps | +28.2, +21.5, +11.8 ps | 10 ps |
+| hold at FF in shift | +5.1 ps | +12.1 ps | 10 ps |
+| cells, standard-cell area | 41,041, 5,663.3 um2 | 40,937, 5,551.0 um2 | 5,560 um2 |
+| hold cells, share of cell area | 2,986, 303.4 um2, 5.4% | 2,882, 191.2 um2, 3.4% | 3.0% |
+| power at the workload (estimate) | 57.08 mW | 57.01 mW | 57.08 mW |
+| idle, standard cells (estimate) | 0.522 mW, 3.26% | 0.522 mW, 3.28% | 15% |
+| clk_core insertion / skew at SS | 297.4 / 52.5 ps | 297.4 / 52.6 ps | release 1.1 + 2 ps |
+| clk_ctrl insertion / skew at SS | 337.8 / 11.3 ps | 337.5 / 10.8 ps | release 1.1 + 2 ps |
+| clock-pin slew at TT (core, control) | 51.3, 15.5 ps | 52.1, 15.6 ps | release 1.1 + 2 ps |
+| wire, vias | 289,650 um, 371,491 | 289,450 um, 371,489 | |
+
+The `frozen` check against release 1.1's final database: ports, pins, pin
+order, outline, clock tree, logic and placement kept; 96 cells added (the
+passes' repair), 200 removed (listed under `except`, and checked against the
+choice by `make hold-recovery-except`), 2,546 resized (2,526 smaller hold
+buffers in place and 20 threshold-voltage swaps), 0 moved, 4,349 nets
+rerouted, against goals of 200, 400 and 9,000.
+
+What is closed in release 1.2: setup at SS in func at +20.4 ps and hold at
++11.8 ps (func, FF) and +12.1 ps (shift, FF), both above their goals and above
+the 4 to 6 ps by which flat top timing read a block's internal hold worse;
+cell area and power under their goals; the clock figures within 2 ps of
+release 1.1's. The stage's checks see what they break: `make
+hold-recovery-trial` removes the hold cell with the least slack left and the
+checks report `u_parity_engine.acc_high[126]` at -47.12 ps at FF. The router
+converged with no mark in the recovery and in every pass; the DRT-1231 recheck
+of release 1.1's patch stage did not come back.
+
+What stays open in release 1.2:
+
+- The hold-buffer share is 3.4%, over the 3.0% goal, so release 1.2's clock
+  report fails and `make signoff` fails on that step. One attempt was made;
+  2,123 cells already have the smallest hold buffer, so more needs removals
+  (about 430 `HB1xp67`). The two further attempts, a smaller guard and moving
+  the delay of shared stretches onto the branches that need it, were not made.
+- `hold9228` stays on the `s_axil_araddr[10]` port net: its removal put the
+  `s_axil_rresp` registers at 10.05 and 10.35 ps in shift at FF. The shift
+  ECO pass again added hold cells on a func setup path (`s_axil_awaddr[10]`,
+  -90.7 ps at SS until the next slow-corner func pass).
+- The shift mode times hold on D pins that scan flops do not capture while
+  `scan_en` is 1 (design review H3); the constraint stays, and no exception is
+  added.
+- The clean-checkout build of all three releases in one `make signoff`.
+- Release 1.1's open items and release 1.0's weaknesses below carry over, but
+  for the thin margins, which release 1.2 widens.
+
+Release 1.2's database is made by `make hold-recovery` from release 1.1's
+(`make header-crc`, which `make hold-recovery` builds first), and its
+sign-off is `signoff run signoff/wenc_hold_recovery.toml`. Releases 1.0 and
+1.1 build as before: `flow/eco.tcl` takes the recovery's margins from the
+environment and keeps 5 ps and the old test when they are unset.
 
 ## Release 1.1
 
@@ -201,7 +288,7 @@ Other targets:
 | `make grt`, `make route` | global routing with repair, then detailed routing (12 threads) |
 | `make finish`, `make eco` | fill, then the scripted ECO stage (a macro-clock pass, then six timing passes of one corner and one mode each) and the final database, netlist and GDS |
 | `make views` | the hand-off views: LEF, Liberty at SS, TT and FF (a session each, from an SDC without a driving cell, with the `clk_ctrl` ports related to `clk`), SPEF per corner, netlist, SDC per mode, GDS and the routed clock report |
-| `make signoff` | rebuilds what is out of date for both releases, then runs side by side the whole `signoff run` of each release and the project's own scripts on each final database (for release 1.1 also the header CRC proof and the sees-change run), the clock report on extracted parasitics and the views; it fails if any step of either release fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds what is out of date for the three releases, then runs side by side the whole `signoff run` of each release and the project's own scripts on each final database (for release 1.1 also the header CRC proof and the sees-change run, for release 1.2 the except check and the trial), the clock report on extracted parasitics and the views; it fails if any step of any release fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make fourstate`, `make idle-gates`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts; `idle-gates` also runs once on a copy of the RTL whose engine gate is held awake, which must fail |
 | `make header-crc-src` | release 1.1's patched copy of the sources, with its cases, in `build/header_crc/src/` |
 | `make header-crc-bench` | the patched copy's bench through `signoff/wenc_header_crc.toml` |
@@ -209,6 +296,11 @@ Other targets:
 | `make header-crc-sees-change` | the patched bench on release 1.0's input coder, which must fail on the header in every run |
 | `make header-crc` | the ECO stage: patched synthesis, the patch on release 1.0's final database, release 1.0's six timing passes, and release 1.1's final database, netlist and GDS in `build/header_crc/` |
 | `make header-crc-views` | release 1.1's hand-off views |
+| `make hold-recovery-choose` | release 1.2's choice: every hold cell timed in six scenarios, the cells to remove and to resize, checked in each (`build/hold_recovery/select/`) |
+| `make hold-recovery-trial` | the checks with one hold cell removed that hold needs, which must report the miss at FF |
+| `make hold-recovery-except` | the `[frozen]` except list of `signoff/wenc_hold_recovery.toml` against the choice, then once against a copy that lacks one cell, which must fail |
+| `make hold-recovery` | the recovery on release 1.1's final database, the six timing passes, and release 1.2's final database, netlist and GDS in `build/hold_recovery/` |
+| `make hold-recovery-views`, `make hold-recovery-clock-report` | release 1.2's views; its clock report, with the hold-buffer share held to 3.0% and each clock figure to release 1.1's plus 2 ps |
 
 Each stage is redone when the content of its inputs changes.
 
@@ -236,6 +328,8 @@ are installed and none is copied into the repository.
 | `model/` | the Python reference model, which writes `tests/cases/` |
 | `constraints/` | one SDC per mode, and the flow's SDC |
 | `flow/` | synthesis settings and the Tcl stages of the flow |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `eco/header_crc/` | release 1.1: the RTL, model and bench patches and the functional ECO stage |
+| `eco/hold_recovery/` | release 1.2: the hold-cell choice, its checks and the recovery stage |
+| `signoff/` | the sign-off configurations of the three releases and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
