@@ -12,7 +12,7 @@ with 18 SRAM macros and 38,529 standard cells at synthesis.
 
 ## Release 1.2
 
-Release 1.2 is commit COMMIT. It changes no function: it recovers hold-buffer
+Release 1.2 is commit c975812. It changes no function: it recovers hold-buffer
 area and margin on release 1.1's routed database. Release 1.1 carried 2,986
 hold cells (5.4% of cell area), padded at the clock tree on placement
 estimates with both corners in one session, and its worst setup path at SS
