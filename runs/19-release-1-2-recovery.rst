@@ -41,6 +41,13 @@ sign-off, ``--record``     20:52        see below
 Release 1.2's ``final.def`` has md5 d5ca6c08af1d100440617ab4b9aa585e and its
 ``final.v`` md5 1dd6349bbe6c26c23b6a9cc28db0cbbe.
 
+Release 1.0's ECO stage with the changed ``flow/eco.tcl``, whose margins
+and targets now come from the environment, ran again from release 1.0's
+``6_finish.odb`` of the same build folder in a folder of its own, with the
+variables unset (21:48): ``final.def`` md5 b92b79df0f1904c85d9cfa7540436215
+and ``final.v`` md5 9e20cc40dbced08780759605a2fea56f, run 18's. Release 1.1's
+stage was not run again.
+
 Cause (section 1 of the job)
 ----------------------------
 

@@ -95,7 +95,9 @@ Release 1.2's database is made by `make hold-recovery` from release 1.1's
 (`make header-crc`, which `make hold-recovery` builds first), and its
 sign-off is `signoff run signoff/wenc_hold_recovery.toml`. Releases 1.0 and
 1.1 build as before: `flow/eco.tcl` takes the recovery's margins from the
-environment and keeps 5 ps and the old test when they are unset.
+environment and keeps 5 ps and the old test when they are unset; release
+1.0's ECO stage run again with it gave run 18's `final.def` and `final.v`
+(runs/19).
 
 ## Release 1.1
 
@@ -268,8 +270,9 @@ frozen outline and to the floorplan and scan targets. For release 1.1 it runs
 `signoff run signoff/wenc_header_crc.toml --only lock,design,bench` on the
 patched copy beside synthesis (`make header-crc-bench`) and the header CRC
 proof (`make header-crc-prove`). With an empty HOME and an empty build folder
-it passed 13 of 13 steps in 1,285 s at commit 7def612 (the patched copy's
-bench 169 s beside synthesis, the proof 1 s), and the repository's CI passed
+it passed 13 of 13 steps in 1,219 s at commit 9b2d20a (1,285 s at
+7def612, with the patched copy's bench 169 s beside synthesis and the proof
+1 s), and the repository's CI passed
 on commit 6a58d1c, with the patched copy's bench, in 908 s.
 
 Other targets:
