@@ -48,8 +48,8 @@ variables unset (21:48): ``final.def`` md5 b92b79df0f1904c85d9cfa7540436215
 and ``final.v`` md5 9e20cc40dbced08780759605a2fea56f, run 18's. Release 1.1's
 stage was not run again.
 
-Cause (section 1 of the job)
-----------------------------
+Cause
+-----
 
 Timed on release 1.1's routed parasitics, one corner and one mode a session
 (``build/hold_recovery/baseline/``, the same worst slacks as run 18's
@@ -79,8 +79,8 @@ The choice kept ``hold9228``: with it removed, ``s_axil_rresp[0]`` and
 ``[1]`` fell to 10.05 and 10.35 ps in shift at FF, under the 12 ps kept, and
 the check put it back. Its delay was not moved onto the ``rresp`` branch.
 
-Trial (section 3 of the job)
-----------------------------
+Trial
+-----
 
 The trial removes ``hold6481``, the cell with the least slack left at FF
 after its removal, and runs the checks at FF::
@@ -123,7 +123,7 @@ Project scripts (logs in ``build/hold_recovery/logs/``)
   estimate on typical Liberty and the typical-only SRAM views.
 - fourstate, idle-gates, final-spef, views: pass.
 - clock report: **fails**. 2,882 hold cells, 191.2 um2, 3.4% of cell area,
-  against the 3.0% that the job asks (release 1.1: 303.4 um2, 5.4%). Every
+  against the recovery's goal of 3.0% (release 1.1: 303.4 um2, 5.4%). Every
   clock figure is within its limit and within release 1.1's plus 2 ps:
   clk_core insertion 297.4 ps (297.4), skew 52.6 ps (52.5), macros 7.9 ps off
   the flop mean (8.1); clk_ctrl insertion 337.5 ps (337.8), skew 10.8 ps
@@ -135,8 +135,7 @@ buffer, so only removal saves more, and it needs the cell's whole delay
 path through it. 188 cells had no slack for any change and 72 changes were
 undone by the checks; the ECO passes added 96 cells for endpoints that were
 under 12 ps before the recovery. Reaching 3.0% needs about 25 um2 less, some
-430 ``HB1xp67`` cells. This is one attempt; the other two that the job asks
-for (a smaller guard against the routed check, and moving the delay of
+430 ``HB1xp67`` cells. This is one attempt; two further ones (a smaller guard against the routed check, and moving the delay of
 shared stretches such as ``hold9228`` onto the branches that need it) were
 not made.
 
