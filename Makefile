@@ -15,23 +15,58 @@ STAMP := flow/stamp.sh
 export NUM_CORES := 4
 export WENC_BUILD := $(BUILD)
 
-RTL := rtl/wenc_pkg.sv $(filter-out rtl/wenc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Release 1.3 is built from a patched copy of the sources, as the committed rtl/, model/, tb/ and
+# tests/ stay those of release 1.0: the header CRC patches of eco/header_crc/, then the patches
+# of eco/first_beat/.
+SRC := $(BUILD)/src
+RTL_INPUTS := $(sort $(wildcard rtl/*.sv)) eco/header_crc/rtl.patch eco/first_beat/rtl.patch
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
-  check-sdc fourstate idle-gates scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff
+.PHONY: src cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
+  check-sdc fourstate idle-gates scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff \
+  prove-crc sees-change
+
+# patched copy of the sources
+src: $(SRC)/design.json
+
+$(BUILD)/src.sha: FORCE
+	@$(STAMP) $@ eco/first_beat/apply.sh $(wildcard eco/header_crc/*.patch eco/first_beat/*.patch) design.json \
+	  $(sort $(wildcard rtl/*.sv)) model/wenc_model.py $(wildcard tb/*.sv) $(wildcard tests/*.sh tests/*.sv tests/*.tcl) \
+	  $(wildcard sim/*.sv constraints/*.sdc)
+
+$(SRC)/design.json: $(BUILD)/src.sha
+	bash eco/first_beat/apply.sh $(SRC)
 
 # model and testbench
+# The committed cases are release 1.0's and stay as they are. The patched copy makes its own.
 cases:
 	$(PYTHON) model/wenc_model.py cases --out tests/cases
 
-check-model:
-	$(PYTHON) model/wenc_model.py check
+check-model: $(SRC)/design.json
+	$(PYTHON) $(SRC)/model/wenc_model.py check
 
 BENCH_CHECKS ?= lock,design,bench
 
-bench:
-	signoff run signoff/wenc.toml --only $(BENCH_CHECKS) -j $(NUM_CORES) --out build/signoff/bench
+bench: $(SRC)/design.json
+	signoff run signoff/wenc_first_beat.toml --only $(BENCH_CHECKS) -j $(NUM_CORES) --out build/signoff/bench
+
+# the patched bench on release 1.2's input coder, where each stop test must fail
+sees-change: $(SRC)/design.json
+	bash eco/first_beat/sees_change.sh
+
+# proof that every header of the patched input coder is a multiple of x^4 + x + 1
+# The proof must fail on release 1.0's input coder and on a copy of the patched one whose CRC
+# leaves out field bit 11, which the bench never sets.
+PROVE := PROVE_PACKAGE=$(SRC)/rtl/wenc_pkg.sv PROVE_WORK=$(BUILD)/proof bash eco/header_crc/prove_crc.sh
+
+prove-crc: $(SRC)/design.json
+	mkdir -p $(BUILD)/proof
+	$(PROVE) $(SRC)/rtl/wenc_input_coder.sv
+	$(PROVE) --expect-fail rtl/wenc_input_coder.sv
+	sed 's/feedback = header_fields\[n\] ^ remainder\[3\];/feedback = (n == 11 ? 1'"'"'b0 : header_fields[n]) ^ remainder[3];/' \
+	  $(SRC)/rtl/wenc_input_coder.sv > $(BUILD)/proof/coder_without_bit_11.sv
+	! cmp -s $(SRC)/rtl/wenc_input_coder.sv $(BUILD)/proof/coder_without_bit_11.sv
+	$(PROVE) --expect-fail $(BUILD)/proof/coder_without_bit_11.sv
 
 # synthesis
 # The platform assigns DONT_USE_CELLS itself, so the whole list goes on the command line.
@@ -42,15 +77,16 @@ ORFS_RESULTS := $(SYNTH_DIR)/orfs/results/asap7/wenc/base
 
 synth: $(SYNTH_DIR)/1_synth.v
 
-$(SYNTH_DIR)/inputs.sha: FORCE
-	@STAMP_SETTINGS="$(SYNTH_SETTINGS)" $(STAMP) $@ $(RTL) flow/config.mk flow/synth.tcl constraints/wenc_flow.sdc
+$(SYNTH_DIR)/inputs.sha: $(SRC)/design.json FORCE
+	@STAMP_SETTINGS="$(SYNTH_SETTINGS)" $(STAMP) $@ $(RTL_INPUTS) flow/config.mk flow/synth.tcl constraints/wenc_flow.sdc
 
 # The platform flow makes 1_2_yosys.v and 1_2_yosys.sdc in one rule that is not grouped, so under
 # make -j it ran Yosys twice at once, and the two runs broke each other's memory dump. It runs
 # with one job.
 $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/orfs
-	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(SYNTH_DIR)/orfs $(SYNTH_SETTINGS) synth
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(SYNTH_DIR)/orfs \
+	  WENC_RTL=$(CURDIR)/$(SRC)/rtl $(SYNTH_SETTINGS) synth
 	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_synth.sdc $(SYNTH_DIR)/
 	cp $(SYNTH_DIR)/orfs/reports/asap7/wenc/base/synth_stat.txt $(SYNTH_DIR)/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -178,30 +214,15 @@ views: $(BUILD)/final.gds
 SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 STATUS := $(BUILD)/status
-OWN_SCRIPTS := final-spef fourstate idle-gates scan-shift cell-mix power-ratio clock-report-final views
-
-# Release 1.1's ECO stage starts from release 1.0's final database and runs beside release 1.0's
-# sign-off; release 1.2's recovery starts from release 1.1's final database and runs beside the
-# sign-offs of releases 1.0 and 1.1. 'make signoff' runs its parts four at a time.
-SIGNOFF_PARALLEL := 4
+OWN_SCRIPTS := prove-crc sees-change final-spef fourstate idle-gates scan-shift cell-mix power-ratio clock-report-final \
+  views
 
 signoff:
 	failed=0; \
-	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-run own-scripts header-crc-signoff-run header-crc-own-scripts \
-	  hold-recovery-signoff-run hold-recovery-own-scripts || failed=1; \
+	$(MAKE) -j2 signoff-run own-scripts || failed=1; \
 	for step in signoff-run $(OWN_SCRIPTS); do \
 	  code=$$(cat $(STATUS)/$$step 2>/dev/null || echo missing); \
-	  echo "signoff: release 1.0 $$step exit $$code"; \
-	  [[ $$code == 0 ]] || failed=1; \
-	done; \
-	for step in signoff-run $(HC_OWN_SCRIPTS); do \
-	  code=$$(cat $(HC_STATUS)/$$step 2>/dev/null || echo missing); \
-	  echo "signoff: release 1.1 $$step exit $$code"; \
-	  [[ $$code == 0 ]] || failed=1; \
-	done; \
-	for step in signoff-run $(HR_OWN_SCRIPTS); do \
-	  code=$$(cat $(HR_STATUS)/$$step 2>/dev/null || echo missing); \
-	  echo "signoff: release 1.2 $$step exit $$code"; \
+	  echo "signoff: $$step exit $$code"; \
 	  [[ $$code == 0 ]] || failed=1; \
 	done; \
 	exit $$failed
@@ -209,7 +230,7 @@ signoff:
 signoff-run: $(BUILD)/final.gds
 	mkdir -p $(STATUS) $(BUILD)/logs
 	code=0; \
-	signoff run signoff/wenc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log || code=$$?; \
+	signoff run signoff/wenc_first_beat.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log || code=$$?; \
 	echo $$code > $(STATUS)/signoff-run
 
 own-scripts: $(BUILD)/final.gds
@@ -263,7 +284,7 @@ check-place: $(BUILD)/3_place.odb
 	$(OPENROAD) flow/check_place.tcl
 
 early: $(BUILD)/3_place.odb
-	signoff run signoff/wenc.toml --early $(BUILD)/3_place.odb -j $(NUM_CORES)
+	signoff run signoff/wenc_first_beat.toml --early $(BUILD)/3_place.odb -j $(NUM_CORES)
 
 # the project's own sign-off scripts
 # CHECK_DB names the database that they judge; it moves to the final one once the flow
@@ -271,19 +292,21 @@ early: $(BUILD)/3_place.odb
 CHECK_DB ?= $(BUILD)/3_place.odb
 CHECK_SPEF ?=
 
-fourstate:
-	bash tests/fourstate.sh
+# The scripts that run the bench take the patched copy's own, so that they read its sources and
+# cases.
+fourstate: $(SRC)/design.json
+	bash tests/fourstate.sh $(SRC)/rtl
 
 # root clock gates at rest, then once more on a copy of the RTL whose engine gate is held awake,
 # which must fail
 IDLE_MUTANT := build/tests/idle_gates_mutant
 
-idle-gates:
-	bash tests/idle_gates.sh
-	rm -rf $(IDLE_MUTANT) && mkdir -p $(IDLE_MUTANT)/rtl && cp rtl/*.sv $(IDLE_MUTANT)/rtl/
+idle-gates: $(SRC)/design.json
+	bash $(SRC)/tests/idle_gates.sh
+	rm -rf $(IDLE_MUTANT) && mkdir -p $(IDLE_MUTANT)/rtl && cp $(SRC)/rtl/*.sv $(IDLE_MUTANT)/rtl/
 	sed -i "s/advance_late || snap_high\$$/advance_late || 1'b1/" $(IDLE_MUTANT)/rtl/wenc_parity_engine.sv
-	! cmp -s rtl/wenc_parity_engine.sv $(IDLE_MUTANT)/rtl/wenc_parity_engine.sv
-	if TESTS_BUILD=$(IDLE_MUTANT) bash tests/idle_gates.sh $(IDLE_MUTANT)/rtl > $(IDLE_MUTANT)/run.log 2>&1; then \
+	! cmp -s $(SRC)/rtl/wenc_parity_engine.sv $(IDLE_MUTANT)/rtl/wenc_parity_engine.sv
+	if TESTS_BUILD=$(IDLE_MUTANT) bash $(SRC)/tests/idle_gates.sh $(IDLE_MUTANT)/rtl > $(IDLE_MUTANT)/run.log 2>&1; then \
 	  echo "idle-gates: FAIL: the design with the engine gate held awake passed"; exit 1; \
 	elif grep -q 'root gates open in idle window 1: engine' $(IDLE_MUTANT)/run.log; then \
 	  echo "idle-gates: the design with the engine gate held awake failed, as it must"; \
@@ -295,13 +318,11 @@ scan-shift: $(CHECK_DB)
 cell-mix: $(CHECK_DB)
 	CELL_MIX_DB=$(CHECK_DB) $(OPENROAD) tests/cell_mix.tcl
 
-power-ratio: $(CHECK_DB)
-	bash tests/power_ratio.sh $(CHECK_DB) $(CHECK_SPEF)
+power-ratio: $(CHECK_DB) $(SRC)/design.json
+	bash $(SRC)/tests/power_ratio.sh $(CHECK_DB) $(CHECK_SPEF)
 
 ci:
 	bash .ci/run
 
-include eco/header_crc/eco.mk
-include eco/hold_recovery/recovery.mk
 
 FORCE:

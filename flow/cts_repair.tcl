@@ -1,12 +1,13 @@
 # Timing repair after the clock tree of wenc
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/icg_views.tcl
 set_thread_count $thread_count
 
 # Choose the mode
-# The functional pass repairs the tree's database. The shift pass follows it and repairs only
-# the hold misses that scan shift adds, because the chains cross between clk_core and the
-# control registers, which the test mux clocks straight from clk in that mode.
+# The functional pass repairs the tree's database. The shift pass follows it and repairs the
+# hold misses that only scan shift has, on the chains and at the ports that the shift SDC times.
 if {[info exists ::env(REPAIR_MODE)]} {
   set mode $::env(REPAIR_MODE)
 } else {
@@ -27,13 +28,10 @@ switch $mode {
 }
 
 # Read the tree at the slow and fast corners
-# The SRAM views are typical only, so the same view serves both corners.
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
+# The clock gates come from the copies that sign-off's timing agrees with, since with the kit's
+# views and scan_en held at 1 every gated register drops out of shift timing. The SRAM views are
+# typical only, so the same view serves both corners.
+read_corners {slow fast}
 read_db $input_db
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -20,9 +20,9 @@ if [ "${1:-}" = --expect-fail ]; then
   shift
 fi
 coder=${1:-build/header_crc/src/rtl/wenc_input_coder.sv}
-package=build/header_crc/src/rtl/wenc_pkg.sv
+package=${PROVE_PACKAGE:-build/header_crc/src/rtl/wenc_pkg.sv}
 harness=eco/header_crc/crc_proof.sv
-work=build/header_crc/proof
+work=${PROVE_WORK:-build/header_crc/proof}
 
 # check the inputs and the tool
 command -v yosys > /dev/null || { echo "prove_crc: yosys is not installed" >&2; exit 1; }
