@@ -215,12 +215,13 @@ before. Each row names the run that found it.
      - The shift mode holds ``scan_en`` at 1, so every scan flop takes SI,
        yet its SDC times hold on D pins, such as ``s_axil_wstrb[1]`` to
        ``u_control.gen_addr[9]/D`` (+5.10 ps at FF, the worst shift hold of
-       release 1.1). These checks time data that the flop does not capture
-       while ``scan_en`` is 1, and the func mode times the same D pins for
-       the capture cycle. They add hold delay on AXI4-Lite inputs that func
-       setup also uses (H1).
+       release 1.1). In a capture cycle (``test_mode`` 1, ``scan_en`` 0) the
+       test mux clocks the 360 ``clk_ctrl`` registers from ``clk``, which
+       func never times, so for paths into and out of those registers these
+       D-pin checks are the only hold checks of capture. They add hold delay
+       on AXI4-Lite inputs that func setup also uses (H1).
      - minor
-     - None: the port budgets and the shift SDC stay. An exception would need
-       a proof that every scan flop's SE pin is on the ``scan_en`` tree,
-       which the project does not have pin by pin.
-     - Open (specification, Hold margins).
+     - None: the shift mode's D-pin hold checks time capture hold and stay
+       for that reason. Capture setup is not timed.
+     - Closed in the documents (specification, Hold margins; integration
+       notes, Scan and test).

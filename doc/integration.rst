@@ -217,7 +217,9 @@ The clock tree inside the block balances its registers and macros behind the
 ``clk`` pin. The port budgets count from the mean clock arrival at the
 registers of the block, so the chip clock must reach your neighbouring
 registers at about the same time. Balance the chip tree to the registers of
-the block, not to its ``clk`` pin. The Liberty views give the clock tree
+the block, not to its ``clk`` pin. Balance the clock of the AXI4-Lite master
+to the mean arrival of the ``clk_ctrl`` registers, from which the AXI4-Lite
+budgets count. The Liberty views give the clock tree
 path of the block at each corner.
 
 ===================================  ==============  ==============  ========
@@ -400,8 +402,11 @@ among the views.
 In func, hold ``test_mode`` and ``scan_en`` at 0. Change ``test_mode`` only
 while ``clk`` is stopped, because the test mux is a plain AO22 gate and can
 otherwise put a short pulse on ``clk_ctrl``. The block was timed in func and
-shift only. A capture cycle (``test_mode`` 1, ``scan_en`` 0) is timed by
-neither SDC. If your test program uses one, time it in the chip test
+shift only. In a capture cycle (``test_mode`` 1, ``scan_en`` 0) the test mux
+clocks the 360 ``clk_ctrl`` registers from ``clk``, which func never times, so
+the shift mode's hold checks on the D pins of the scan flops are the hold
+checks of capture (hold does not depend on the period). Capture setup is not
+timed. If your test program captures at speed, time it in the chip test
 constraints. The equivalence checks compared the netlists with ``scan_en``
 and ``test_mode`` at 0.
 
@@ -433,6 +438,8 @@ What the chip must supply
 * ``clk`` at 1.1 GHz (909 ps) in func and at most 100 MHz in shift, driven
   like a BUFx4 over a short wire, with the chip tree balanced to the
   registers of the block and jitter within its uncertainty.
+* The clock of the AXI4-Lite master balanced to the mean arrival of the
+  ``clk_ctrl`` registers, from which the AXI4-Lite budgets count.
 * ``rst_n`` on ``clk`` and ``s_axil_aresetn`` in step with ``ctrl_phase``,
   in the order and with the widths given under Resets.
 * An AXI4-Lite master that follows ``ctrl_phase``, and the two multicycle
@@ -480,7 +487,7 @@ What was not checked
 * The port slacks above were taken at SS for setup and at FF for hold. Port
   timing at TT was not taken apart from the overall sign-off figures of
   run 14 (+161.9 ps setup, +14.5 ps hold).
-* A scan capture cycle was not timed.
+* Setup of a scan capture cycle was not timed.
 * The read-back did not compare the geometry of the LEF signal pins with the
   layout, nor check the signal pins in the GDS, the parasitic values or the
   pin capacitances across the Liberty views.

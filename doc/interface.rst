@@ -88,18 +88,18 @@ Throughput: with ``s_axis_tvalid`` and ``m_axis_tready`` always high, the block
 takes one codeword every 7,168 / K cycles (896 at K = 8) in steady state.
 
 Each codeword begins with a 40-bit header whose bits 39:36 check bits 35:0.
-Release 1.1 carries a CRC-4 with the generator x^4 + x + 1 there, and
+Releases 1.1 to 1.3 carry a CRC-4 with the generator x^4 + x + 1 there, and
 release 1.0 the XOR of the nine nibbles. The specification gives both codes
 and the header's place in the output beats. The ports, the registers and the
-timing of the streams are the same in both releases.
+timing of the streams are the same in every release.
 
 Registers
 ---------
 
 The register file is on ``clk_ctrl``. Addresses are byte offsets, 32-bit
 aligned; address bits 1:0 are ignored. ``wstrb`` selects bytes on every
-writable register except ``GEN_DATA``, which needs all four strobes (a partial
-write there gets ``SLVERR``).
+writable register except ``GEN_DATA``, which needs all four strobes (any other
+``wstrb``, 0 included, gets ``SLVERR``).
 
 ======  ===============  ====  ===========  ============================================
 offset  name             type  reset        contents
@@ -119,7 +119,8 @@ offset  name             type  reset        contents
 0x01C   ``DS_CURRENT``   RO    0            [23:0] number of the current data set
 0x020   ``SET_LENGTH``   RW    0            [11:0] codewords per data set, 0 = 4,096
 0x024   ``CW_INDEX``     RO    0            [11:0] index that the next codeword gets
-0x028   ``CW_COUNT``     RO    0            codewords started since the core reset
+0x028   ``CW_COUNT``     RO    0            codewords that the input coder started
+                                            since the core reset
 0x02C   ``FRAME_COUNT``  RO    0            frames sent since the core reset
 0x040   ``GEN_ADDR``     RW    0            [9:0] generator word: row = [9:3], word = [2:0]
 0x044   ``GEN_DATA``     RW                 generator word at ``GEN_ADDR``
@@ -132,8 +133,10 @@ Unused bits read 0 and ignore writes. A write to a read-only register gets
 ``STATUS`` fields:
 
 * ``BUSY``: a codeword is in the input coder, the parity engine or the parity
-  coder.
-* ``FRAMES_PENDING``: a frame holds data that has not been sent.
+  coder. Discarding the beats after a ``LONG`` codeword does not hold
+  ``BUSY``.
+* ``FRAMES_PENDING``: a frame holds data whose last beat has not yet been
+  taken on ``m_axis``.
 * ``GEN_CURRENT``: the column-0 flag of the parity engine.
 * Frame state: 0 ``EMPTY``, 1 ``FILLING``, 2 ``FULL``, 3 ``READING``.
 
@@ -149,16 +152,18 @@ bit       name            set when
 ========  ==============  ==========================================================
 0         ``SHORT``       a codeword ended early on ``tlast``
 1         ``LONG``        beat 108 of a codeword came without ``tlast``
-2         ``SET_START``   ``DS_NEXT`` was copied into ``DS_CURRENT`` at a set's first
-                          beat
+2         ``SET_START``   ``DS_NEXT`` was copied into ``DS_CURRENT`` as the input
+                          coder started a set
 3         ``FRAME_SENT``  the last beat of a frame left on ``m_axis``
 ========  ==============  ==========================================================
 
 ``irq`` is high while any bit set in ``IRQ_STATUS`` is also set in
 ``IRQ_ENABLE``. An event in the core is held until the next ``clk_ctrl`` edge,
 so none is lost. An event raised before a core reset but not yet seen at a
-``clk_ctrl`` edge is delivered at the first edge after the release. Writing 1 clears a bit. If an event of a bit arrives at the
-same ``clk_ctrl`` edge as the write that clears it, the bit stays set.
+``clk_ctrl`` edge is delivered at the first edge after the release. A core
+reset loses a beat not yet coded, with its ``SHORT`` or ``LONG`` event.
+Writing 1 clears a bit. If an event of a bit arrives at the same ``clk_ctrl``
+edge as the write that clears it, the bit stays set.
 
 Generator access
 ~~~~~~~~~~~~~~~~
@@ -178,7 +183,8 @@ R = 4 j + q holds g(j, q); word w holds bits 32 w + 31 to 32 w of the row.
   row number above 111, or a write with a partial ``wstrb``, gets ``SLVERR``
   and changes nothing, ``GEN_ADDR`` and the staging row included. A read then
   returns 0.
-* Every generator write clears ``GEN_CURRENT``.
+* Every write of a generator row (word 7) clears ``GEN_CURRENT``. A write of
+  words 0 to 6 and a refused write leave it.
 
 Words 0 to 6 written for one row are kept in the staging row until they are
 overwritten, so a row can be written in any order as long as word 7 comes
@@ -187,7 +193,8 @@ last.
 Transfers
 ~~~~~~~~~
 
-The slave serves one transfer at a time. It takes a write when both
+The slave serves one transaction at a time: it takes no request until the
+previous response has been taken. It takes a write when both
 ``awvalid`` and ``wvalid`` are high, raising ``awready`` and ``wready`` together
 for one cycle, and gives ``bvalid`` when the write is done. It takes a read
 when ``arvalid`` is high unless ``awvalid`` and ``wvalid`` are both high, and
@@ -200,17 +207,22 @@ Where requests meet:
 * A write and a read presented in the same cycle: the write is taken first,
   and the read returns the value after the write.
 * A write to ``CTRL`` while a generator access is waiting cannot happen,
-  because the slave serves one transfer at a time.
+  because the slave serves one transaction at a time.
 * A W1C write against a new event of the same bit: the event wins.
 * A generator access while the encoder is enabled or busy: ``SLVERR``, no
   change.
-* A write of ``ENABLE`` from 0 to 1 clears ``GEN_CURRENT``, so the engine
-  primes its generator register before its first step.
+* A write of ``ENABLE`` from 0 to 1 while the parity engine is between
+  codewords clears ``GEN_CURRENT``, so the engine primes its generator
+  register before its first step. Inside a codeword it leaves it set.
+* A write that clears ``ENABLE`` against a first beat on ``s_axis``: the beat
+  is refused or taken, and a taken beat's codeword is completed.
+* A read taken before a core reset is answered after the release, with the
+  value at its handshake.
 * A write during ``s_axil_aresetn`` low is not accepted (``awready`` and
   ``wready`` are low). A write during a core reset is not accepted, because
   ``clk_ctrl`` is stopped.
-* ``DS_NEXT`` written in the same ``clk_ctrl`` cycle as a set's first beat is
-  accepted: the order is free, and the set gets either the old or the new
+* ``DS_NEXT`` written in the same ``clk_ctrl`` cycle as the input coder's
+  start of a set (when ``SET_START`` is raised) is accepted: the order is free, and the set gets either the old or the new
   number. Software avoids it by writing ``DS_NEXT`` after ``SET_START``.
 
 Reset behaviour
@@ -231,11 +243,13 @@ reset                      what is seen
                            ``ENABLE`` is set
 ``s_axil_aresetn`` low     registers to reset values, ``irq`` low, ``awready``,
                            ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low;
-                           the datapath completes its codeword in progress and
-                           drains
+                           events that reach the control domain meanwhile are
+                           dropped; the datapath completes its codeword in
+                           progress and drains
 both at power-on           release ``rst_n`` first, keep ``s_axil_aresetn`` low
                            for at least two ``clk_ctrl`` edges after it
 =========================  ========================================================
 
 An access in the first ``clk_ctrl`` cycle after a reset ends is served
-normally.
+normally. ``s_axil_aresetn`` acts only at ``clk_ctrl`` edges, which stop
+during a core reset; to reset both, use the power-on order.

@@ -332,9 +332,14 @@ the write channel may refuse up to 85% of cycles without lowering the rate.
 Input coder
 -----------
 
-A codeword is 108 beats of ``s_axis``. The input coder counts beats and builds
-the header when the first beat of a codeword is accepted, then emits K
-information bits per cycle: the 40 header bits and then the coded words.
+A codeword is 108 beats of ``s_axis``. The input coder holds one beat in an
+input register. It starts a codeword, with the first-beat actions
+(``CW_COUNT``, ``CW_INDEX``, the ``DS_NEXT`` copy, ``SET_START``), once the
+previous codeword, zero fill included, has been coded, and raises ``SHORT`` or
+``LONG`` when it codes the beat that ends a codeword. Either can come a
+codeword or more after the beat's ``s_axis`` handshake. At the start it builds
+the header, then emits K information bits per cycle: the 40 header bits and
+then the coded words.
 
 ``tlast`` rules:
 
@@ -350,13 +355,13 @@ Data sets
 ~~~~~~~~~
 
 The data-set number in the header comes from the register ``DS_NEXT`` and the
-index from a counter. On the first accepted beat of a codeword whose index is
-0, the input coder copies ``DS_NEXT`` into ``DS_CURRENT`` and raises
-``SET_START``. After a codeword's first beat the index advances; when it has
+index from a counter. When the input coder starts a codeword whose index is
+0, it copies ``DS_NEXT`` into ``DS_CURRENT`` and raises ``SET_START``. At each
+start the index advances; when it has
 reached ``SET_LENGTH`` - 1 (or passed it, after ``SET_LENGTH`` was lowered)
 the next codeword starts a new set at index 0. The index that the next
-codeword gets (``CW_INDEX``) is decided at the first beat of the codeword
-before it, with ``SET_LENGTH`` as it is then, so a lower ``SET_LENGTH`` takes
+codeword gets (``CW_INDEX``) is decided at the start of the codeword before
+it, with ``SET_LENGTH`` as it is then, so a lower ``SET_LENGTH`` takes
 effect one codeword later. ``SET_LENGTH`` = 0 means 4,096.
 Software writes the next set's number at any time after the ``SET_START`` of
 the current set, so the window is a whole set rather than one codeword. A core
@@ -365,10 +370,13 @@ reset sets the index to 0, so the next codeword starts a new set.
 ``ENABLE``
 ~~~~~~~~~~
 
-With ``ENABLE`` clear, the input coder accepts no first beat of a codeword.
-A codeword in progress is completed (its remaining beats are accepted, or it
-is filled by the ``SHORT`` rule), and everything downstream drains as far as
-whole frames allow. ``BUSY`` falls once the codeword's parity is written.
+``ENABLE`` is applied where ``s_axis`` takes a first beat. With ``ENABLE``
+clear, the input coder accepts no first beat of a codeword. A first beat
+that was taken is completed with its codeword, even if ``ENABLE`` falls before
+the input coder starts it. A codeword in progress is completed (its remaining
+beats are accepted, or it is filled by the ``SHORT`` rule), and everything
+downstream drains as far as whole frames allow. ``BUSY`` falls once the
+codeword's parity is written.
 
 Clocks
 ------
@@ -657,16 +665,15 @@ The worst hold paths of release 1.1 at FF have no hold cell on them: in func
 ``s_axil_wstrb[1]`` to the D pin of ``u_control.gen_addr[9]`` (+5.10 ps). The
 ECO passes repaired hold to 5 ps only.
 
-A finding on the shift mode: its SDC holds ``scan_en`` at 1, and every scan
-flop (``SDFHx1``) then takes SI, so the hold checks that shift mode makes on D
-pins (such as the +5.10 ps path above, and the ``s_axil_rresp`` paths) time
-data that the flop does not capture in shift. They cannot fail in silicon
-while ``scan_en`` is 1; the capture cycle that follows is timed by the func
-mode's checks on the same D pins. The proof rests on the cell's function
-(next state SE ? SI : D) and on every scan flop's SE pin being on the
-``scan_en`` tree, which the scan-shift bench exercises but no check of this
-project proves pin by pin. The shift SDC keeps those checks: the port budgets
-stay, and no exception is added.
+The shift mode's SDC holds ``scan_en`` at 1, so every scan flop (``SDFHx1``)
+takes SI, yet it times hold on D pins too (such as the +5.10 ps path above,
+and the ``s_axil_rresp`` paths). Those checks are the hold checks of scan
+capture. In a capture cycle (``test_mode`` 1, ``scan_en`` 0) the test mux
+clocks the 360 ``clk_ctrl`` registers from ``clk``, which func never times,
+because it holds ``test_mode`` at 0. For paths into and out of those
+registers the shift mode's D-pin checks are then the only hold checks of
+capture, since hold does not depend on the period, so they stay. Capture
+setup is not timed.
 
 Release 1.2 recovers hold cells on release 1.1's routed database: it removes
 those whose removal keeps 12 ps of hold on every path through them in func

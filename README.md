@@ -84,9 +84,10 @@ What stays open in release 1.2:
   `s_axil_rresp` registers at 10.05 and 10.35 ps in shift at FF. The shift
   ECO pass again added hold cells on a func setup path (`s_axil_awaddr[10]`,
   -90.7 ps at SS until the next slow-corner func pass).
-- The shift mode times hold on D pins that scan flops do not capture while
-  `scan_en` is 1 (design review H3); the constraint stays, and no exception is
-  added.
+- Setup of a scan capture cycle is not timed. The shift mode's hold checks
+  on the D pins of the scan flops are the hold checks of capture, because a
+  capture cycle clocks the `clk_ctrl` registers from `clk`, which func never
+  times (design review H3).
 - The clean-checkout build of all three releases in one `make signoff`.
 - Release 1.1's open items and release 1.0's weaknesses below carry over, but
   for the thin margins, which release 1.2 widens.
