@@ -297,12 +297,13 @@ CHECK_SPEF ?=
 fourstate: $(SRC)/design.json
 	bash tests/fourstate.sh $(SRC)/rtl
 
-# root clock gates at rest, then once more on a copy of the RTL whose engine gate is held awake,
-# which must fail
+# root clock gates at rest, then once more on a copy of the RTL whose engine gate is held awake and
+# once on a copy whose input gate is held awake, each of which must fail
 IDLE_MUTANT := build/tests/idle_gates_mutant
+IDLE_INPUT_MUTANT := build/tests/idle_gates_input_mutant
 
 idle-gates: $(SRC)/design.json
-	bash $(SRC)/tests/idle_gates.sh
+	TESTS_BUILD=$(BUILD)/tests bash $(SRC)/tests/idle_gates.sh
 	rm -rf $(IDLE_MUTANT) && mkdir -p $(IDLE_MUTANT)/rtl && cp $(SRC)/rtl/*.sv $(IDLE_MUTANT)/rtl/
 	sed -i "s/advance_late || snap_high\$$/advance_late || 1'b1/" $(IDLE_MUTANT)/rtl/wenc_parity_engine.sv
 	! cmp -s $(SRC)/rtl/wenc_parity_engine.sv $(IDLE_MUTANT)/rtl/wenc_parity_engine.sv
@@ -311,6 +312,14 @@ idle-gates: $(SRC)/design.json
 	elif grep -q 'root gates open in idle window 1: engine' $(IDLE_MUTANT)/run.log; then \
 	  echo "idle-gates: the design with the engine gate held awake failed, as it must"; \
 	else echo "idle-gates: FAIL: the held-awake design failed for another reason"; tail -5 $(IDLE_MUTANT)/run.log; exit 1; fi
+	rm -rf $(IDLE_INPUT_MUTANT) && mkdir -p $(IDLE_INPUT_MUTANT)/rtl && cp $(SRC)/rtl/*.sv $(IDLE_INPUT_MUTANT)/rtl/
+	sed -i "s/assign wake = busy | beat_valid |/assign wake = 1'b1 | beat_valid |/" $(IDLE_INPUT_MUTANT)/rtl/wenc_input_coder.sv
+	! cmp -s $(SRC)/rtl/wenc_input_coder.sv $(IDLE_INPUT_MUTANT)/rtl/wenc_input_coder.sv
+	if TESTS_BUILD=$(IDLE_INPUT_MUTANT) bash $(SRC)/tests/idle_gates.sh $(IDLE_INPUT_MUTANT)/rtl > $(IDLE_INPUT_MUTANT)/run.log 2>&1; then \
+	  echo "idle-gates: FAIL: the design with the input gate held awake passed"; exit 1; \
+	elif grep -q 'root gates open in idle window 1: input' $(IDLE_INPUT_MUTANT)/run.log; then \
+	  echo "idle-gates: the design with the input gate held awake failed, as it must"; \
+	else echo "idle-gates: FAIL: the input-awake design failed for another reason"; tail -5 $(IDLE_INPUT_MUTANT)/run.log; exit 1; fi
 
 scan-shift: $(CHECK_DB)
 	bash tests/scan_shift.sh $(CHECK_DB)
@@ -319,7 +328,7 @@ cell-mix: $(CHECK_DB)
 	CELL_MIX_DB=$(CHECK_DB) $(OPENROAD) tests/cell_mix.tcl
 
 power-ratio: $(CHECK_DB) $(SRC)/design.json
-	bash $(SRC)/tests/power_ratio.sh $(CHECK_DB) $(CHECK_SPEF)
+	TESTS_BUILD=$(BUILD)/tests bash $(SRC)/tests/power_ratio.sh $(CHECK_DB) $(CHECK_SPEF)
 
 ci:
 	bash .ci/run
