@@ -1,4 +1,8 @@
-# Manaslu-WENC sign-off
+# Manaslu-WENC sign-off, release 1.0
+
+# Release 1.0 is built and signed off at commit 397cbc1 ('make signoff' there). Later commits build
+# release 1.3 into build/wenc, so on them this file would judge release 1.3's layout against release
+# 1.0's sources.
 
 include = "signoff/wenc.limits.toml"
 design = "design.json"

@@ -1,5 +1,8 @@
 # Manaslu-WENC sign-off, release 1.1 (header CRC ECO)
 
+# Release 1.1 is built and signed off at commit 397cbc1 ('make signoff' there). Later commits do not
+# build release 1.0's database, which this ECO starts from.
+
 include = "signoff/wenc.limits.toml"
 design = "build/header_crc/src/design.json"
 # A flat block of about 48,000 cells and 18 macros: every tool's time-out is tripled so that

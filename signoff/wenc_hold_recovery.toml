@@ -1,5 +1,8 @@
 # Manaslu-WENC sign-off, release 1.2 (hold-cell recovery ECO on release 1.1)
 
+# Release 1.2 is built and signed off at commit 397cbc1 ('make signoff' there). Later commits do not
+# build release 1.1's database, which this ECO starts from.
+
 include = "signoff/wenc.limits.toml"
 # The same design, synthesized netlist and bench as release 1.1: the recovery changes no function.
 design = "build/header_crc/src/design.json"

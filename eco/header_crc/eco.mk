@@ -1,5 +1,6 @@
 # Release 1.1: header CRC as a functional ECO on release 1.0's final database
-# Included by the Makefile. Release 1.0's rules are not touched: its database is the start.
+# Included by the Makefile up to commit 397cbc1, which builds release 1.1. Later commits build
+# release 1.3 from the sources and apply only this folder's patches (eco/first_beat/apply.sh).
 
 HC := build/header_crc
 HC_SRC := $(HC)/src

@@ -1,6 +1,6 @@
 # Release 1.2: hold-cell recovery as an ECO on release 1.1's final database
-# Included by the Makefile. Releases 1.0 and 1.1 are not touched: release 1.1's routed database
-# and its extracted parasitics are the start.
+# Included by the Makefile up to commit 397cbc1, which builds release 1.2 from release 1.1's
+# routed database and its extracted parasitics. Later commits do not use it.
 
 HR := build/hold_recovery
 HR_ECO_DIR := $(HR)/eco
