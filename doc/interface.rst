@@ -215,7 +215,8 @@ Where requests meet:
   codewords clears ``GEN_CURRENT``, so the engine primes its generator
   register before its first step. Inside a codeword it leaves it set.
 * A write that clears ``ENABLE`` against a first beat on ``s_axis``: the beat
-  is refused or taken, and a taken beat's codeword is completed.
+  is refused or taken, and a taken beat's codeword is completed. A first beat
+  can be taken up to one ``clk_core`` cycle after the write's handshake.
 * A read taken before a core reset is answered after the release, with the
   value at its handshake.
 * A write during ``s_axil_aresetn`` low is not accepted (``awready`` and

@@ -371,9 +371,11 @@ reset sets the index to 0, so the next codeword starts a new set.
 ~~~~~~~~~~
 
 ``ENABLE`` is applied where ``s_axis`` takes a first beat. With ``ENABLE``
-clear, the input coder accepts no first beat of a codeword. A first beat
-that was taken is completed with its codeword, even if ``ENABLE`` falls before
-the input coder starts it. A codeword in progress is completed (its remaining
+clear, the input coder accepts no first beat of a codeword. Because
+``s_axis_tready`` is registered, a first beat can still be taken at the
+``clk_core`` edge after the one at which ``ENABLE`` falls. A first beat that
+was taken is completed with its codeword, even if ``ENABLE`` falls before the
+input coder starts it. A codeword in progress is completed (its remaining
 beats are accepted, or it is filled by the ``SHORT`` rule), and everything
 downstream drains as far as whole frames allow. ``BUSY`` falls once the
 codeword's parity is written.
