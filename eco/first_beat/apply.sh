@@ -44,7 +44,7 @@ def moved(path):
 design["files"] = [moved(p) for p in design["files"]]
 design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
 design["bench"]["data"] = [moved(p) for p in design["bench"]["data"]]
-design["bench"]["plusargs"] += ["+test=stop_short", "+test=stop_reset", "+test=stop_sweep"]
+design["bench"]["plusargs"] += ["+test=stop"]
 design["bench"]["plusargs"] = [f"{p} +cases={out}/tests/cases" for p in design["bench"]["plusargs"]]
 design["model"] = moved(design["model"])
 with open(target, "w") as sink:
