@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: src cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
   check-sdc fourstate idle-gates scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff \
-  prove-crc sees-change
+  prove-crc sees-change port-report
 
 # patched copy of the sources
 src: $(SRC)/design.json
@@ -215,7 +215,7 @@ SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 STATUS := $(BUILD)/status
 OWN_SCRIPTS := prove-crc sees-change final-spef fourstate idle-gates scan-shift cell-mix power-ratio clock-report-final \
-  views
+  port-report views
 
 signoff:
 	failed=0; \
@@ -247,6 +247,18 @@ final-spef: $(BUILD)/final.spef
 
 $(BUILD)/final.spef: $(BUILD)/final.gds
 	EXTRACT_DB=$(BUILD)/final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl
+
+# worst slack at each group of ports on the extracted parasitics: setup at SS in func, hold at FF
+# in func and in shift, each in a session of its own
+PORT_CHECKS := slow:func fast:func fast:shift
+
+port-report: $(BUILD)/final.spef
+	mkdir -p $(BUILD)/reports
+	for check in $(PORT_CHECKS); do \
+	  IFS=: read -r corner mode <<< "$$check"; \
+	  PORT_DB=$(BUILD)/final.odb PORT_SPEF=$(BUILD)/final.spef PORT_CORNER=$$corner PORT_MODE=$$mode \
+	    $(OPENROAD) flow/port_report.tcl 2>&1 | tee $(BUILD)/reports/ports_$${corner}_$${mode}.log; \
+	done
 
 # clock report of the routed database on its extracted parasitics
 clock-report-final: $(BUILD)/final.spef

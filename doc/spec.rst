@@ -111,12 +111,12 @@ bits      contents
 ========  ==========================================================
 11:0      codeword index within the data set
 35:12     data-set number
-39:36     header check (release 1.1: CRC-4; release 1.0: XOR nibble)
+39:36     header check (CRC-4; release 1.0: XOR nibble)
 ========  ==========================================================
 
 The header bypasses the run-length coder and is not run-length constrained.
 
-In release 1.1 the check bits are a CRC-4 of bits 35:0 with the generator
+From release 1.1 the check bits are a CRC-4 of bits 35:0 with the generator
 g(x) = x^4 + x + 1. Read bit 0 first as the coefficients of x^39 down to x^0,
 the whole header is then a multiple of g(x). With M(x) the polynomial in
 which header bit n is the coefficient of x^(35 - n), bit 36 + i is the
@@ -129,10 +129,9 @@ header 0x30_0A5C_3010.
 Release 1.0 carried the XOR of the nine nibbles of bits 35:0 in bits 39:36.
 Two errors in the same bit of two nibbles cancel in that XOR, so the check was
 changed. Because g(x) is primitive, the CRC detects every burst of up to four
-bits and every pair of errors less than 15 bits apart. Release 1.1 is a
-functional ECO on the routed database of release 1.0, and nothing else in the
-block changes: ports, registers, rate, output format and the other header
-fields are the same in both releases.
+bits and every pair of errors less than 15 bits apart. Ports, registers,
+rate, output format and the other header fields are the same in every
+release.
 
 Information run-length code (rate 32/33)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
