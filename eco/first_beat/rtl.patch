@@ -1,3 +1,16 @@
+--- a/rtl/wenc_control.sv
++++ b/rtl/wenc_control.sv
+@@ -78,6 +78,10 @@
+     RESPOND
+   } state_t;
+ 
++  // Keep the state register binary. Synthesis and the sign-off tool's reading of the RTL each
++  // recode an extracted FSM, and where their one-hot orders differ the register-by-register
++  // comparison of the netlist with the RTL cannot pair the state bits.
++  (* fsm_encoding = "none" *)
+   state_t state;
+ 
+   logic         enable;
 --- a/rtl/wenc_input_coder.sv
 +++ b/rtl/wenc_input_coder.sv
 @@ -86,7 +86,9 @@
