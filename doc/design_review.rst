@@ -163,8 +163,8 @@ Second review
 Release reviews
 ---------------
 
-Faults found while preparing a release from the routed database of the one
-before. Each row names the run that found it.
+Faults found while preparing the releases after release 1.0. Each row names
+the run that found it.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +225,40 @@ before. Each row names the run that found it.
        for that reason. Capture setup is not timed.
      - Closed in the documents (specification, Hold margins; integration
        notes, Scan and test).
+   * - E1
+     - Release 1.2's input coder took a first beat when ``ENABLE`` had been
+       set in the cycle before, but started its codeword only while
+       ``ENABLE`` was still set. A beat that waited in the input register
+       (behind a one-beat ``SHORT`` codeword's zero fill, behind the previous
+       codeword's last chunks, or for the cycle by which the registered
+       ``s_axis_tready`` lags ``ENABLE``) was stranded when ``ENABLE`` fell:
+       ``s_axis_tready`` stayed low, ``STATUS`` read 0x0E and the frame was
+       never sent, so the documented stop hung.
+     - serious
+     - Release 1.3 applies ``ENABLE`` only where ``s_axis`` takes a first
+       beat: the codeword starts without ``ENABLE``, and the input gate wakes
+       on any beat held.
+     - Bench run ``stop`` (three parts, at RTL and gate level), ``make
+       sees-change`` (each part fails on release 1.2's input coder), runs/21.
+   * - E2
+     - The tree's timing repair read the kit's clock-gate views, which drop
+       every register behind a gate out of timing while ``scan_en`` is held
+       at 1. The tree's shift pass repaired the ungated registers only, and
+       shift hold fell to the routed pass of one corner, which put hold cells
+       on AXI4-Lite input nets that func setup uses (H1).
+     - moderate
+     - Release 1.3's tree repair reads the same views as sign-off
+       (``flow/icg_views.tcl``).
+     - Run 20: the tree's shift pass added 137 hold cells (14 before), the
+       routed shift passes had nothing to mend, and the AXI4-Lite inputs keep
+       +16.7 ps of hold at FF in shift (+4.9 ps in release 1.0).
+   * - E3
+     - With the header CRC and the first-beat patches together, synthesis
+       recoded ``u_control.state`` one-hot in an order that signoff's ``rtl``
+       check could not pair with its own reading of the RTL: 3 of 6 items,
+       357 control registers not compared. Each patch alone passed.
+     - moderate
+     - ``fsm_encoding = "none"`` on the state register keeps it binary in
+       both readings.
+     - ``rtl`` 6 of 6 on the synthesized netlist with the attribute (runs/20)
+       and in release 1.3's sign-off (runs/21).
