@@ -248,29 +248,6 @@ foreach inst $moved {
     }
   }
 }
-# Destroy the wires of the signal nets of every cell beside a placed cell too
-# Run 21's pass 2 placed three hold buffers and the router stopped with DRT-1231 on the D pin of
-# the flop beside one of them, whose access was blocked by its neighbours' wires. Clock nets keep
-# their wires.
-set clearance [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
-foreach inst $moved {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $clearance}]
-  set y0 [expr {[$box yMin] - $clearance}]
-  set x1 [expr {[$box xMax] + $clearance}]
-  set y1 [expr {[$box yMax] + $clearance}]
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] getType] ne "CORE"} continue
-    set obox [$other getBBox]
-    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
