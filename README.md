@@ -10,6 +10,68 @@ with 18 SRAM macros and 38,529 standard cells at synthesis.
 
 ![Final layout of release 1.2, run 19](runs/19-final-layout.png)
 
+## Release 1.3, not yet signed off
+
+Release 1.3 applies `ENABLE` in one place, where `s_axis` takes the first
+beat of a codeword. A first beat that was taken is completed with its
+codeword even if `ENABLE` falls before the input coder starts it, for example
+while the beat waits behind a short codeword's zero fill, or when the write
+that clears `ENABLE` has its handshake at the edge that takes the beat
+(specification, `ENABLE`; design review E1). Release 1.2 and the earlier
+releases strand such a beat: `s_axis_tready` stays low, `STATUS` reads 0x0E
+and the frame that the codeword completes is never sent. The specification
+and the interface describe release 1.3.
+
+Release 1.3 is a new layout from the sources, not an ECO. The committed
+`rtl/`, `model/`, `tb/` and `tests/` stay those of release 1.0. Make applies
+the patches of `eco/header_crc/` and then those of `eco/first_beat/` to a copy
+of the sources in `build/wenc/src/` (`eco/first_beat/apply.sh`), and the flow
+synthesizes that copy and builds the block into `build/wenc/` with release
+1.0's floorplan and stages. The clock tree's timing repair now reads the
+clock-gate views that sign-off agrees with (`flow/icg_views.tcl`), so its
+shift pass times the registers behind the clock gates too (design review
+E2), and the control state machine keeps its binary encoding (design review
+E3). `signoff/wenc_first_beat.toml` signs release 1.3 off with the locked
+limits; `make signoff` now builds and signs off release 1.3 only.
+
+The change is tested by one bench run, `+test=stop`, in three parts
+(`eco/first_beat/tb.patch`): the last codeword's first beat taken behind a
+one-beat `SHORT` codeword's zero fill and `CTRL` = 0 written while it waits;
+the same with a control reset; and the `CTRL` write that clears `ENABLE` swept
+from seven cycles before to four cycles after a first beat's handshake. Each
+taken first beat must complete its codeword, with the frame equal to the
+model's, and each refused one must stay refused. `make sees-change` runs each
+part on release 1.2's input coder, where each hangs with `STATUS` 0x0E while
+the other 11 runs pass. At K = 16 the three parts also fail on release 1.2's
+RTL and pass on release 1.3's (runs/21). `make idle-gates` now also fails on
+a copy whose input gate is held awake, the gate whose wake term changed.
+
+Where release 1.3 stands (`signoff/pending` lists both misses):
+
+- Run 20 built the first layout, without the binary state encoding, and
+  signed it off but for `rtl`: `SIGNOFF FAIL wenc_first_beat: 27 passed;
+  failed: rtl`. Gatesim passed 24 of 24 with the stop run on the synthesized
+  and the final netlist, and every project script passed. Setup at SS was
+  +31.1 ps and hold at FF +6.8 ps; 3,063 hold cells (5.5%), 57.27 mW
+  (runs/20-first-beat-layout.rst). The `rtl` check could not pair the one-hot
+  state bits of `u_control`; with the encoding kept binary (commit 7969a12)
+  the synthesized netlist passes it 6 of 6.
+- Run 21 built commit 7969a12 from a clean checkout and stopped in the ECO
+  stage: pass 2 (FF, func) placed three hold buffers and the router stopped
+  with DRT-1231 on the D pin of `u_interleaver.info_write_data[18]`, twice
+  (runs/21-release-1-3.rst). There is no signed-off layout of release 1.3.
+- With an empty HOME and an empty build folder, `bash .ci/run` passed 14 of
+  14 steps in 1,204 s at commit 73521c1.
+
+Releases 1.0, 1.1 and 1.2 are built and signed off at commit 397cbc1, whose
+`make signoff` makes all three. Their ECO stages and configurations stay in
+the tree outside the build and CI: `eco/header_crc/eco.mk`, `patch.tcl`,
+`cone.py`, `apply.sh` and `sees_change.sh`, `eco/hold_recovery/`, and
+`signoff/wenc.toml`, `signoff/wenc_header_crc.toml` and
+`signoff/wenc_hold_recovery.toml`. The header CRC's patches and its proof
+(`prove_crc.sh`, `crc_proof.sv`) are part of release 1.3's build. The
+sections below describe those releases as built at 397cbc1.
+
 ## Release 1.2
 
 Release 1.2 is commit c975812. It changes no function: it recovers hold-buffer
@@ -39,8 +101,7 @@ folder and signed it off: `SIGNOFF PASS wenc_hold_recovery: 29 passed`
 (runs/19-release-1-2-recovery.rst). `final.def` md5
 d5ca6c08af1d100440617ab4b9aa585e, `final.v` md5
 1dd6349bbe6c26c23b6a9cc28db0cbbe. The one clean-checkout `make signoff` that
-builds all three releases has not been run; `make signoff` now includes
-release 1.2.
+builds all three releases (at commit 397cbc1) has not been run.
 
 | figure (signoff) | release 1.1 (run 18) | release 1.2 (run 19) | goal |
 |---|---|---|---|
@@ -89,12 +150,14 @@ What stays open in release 1.2:
   capture cycle clocks the `clk_ctrl` registers from `clk`, which func never
   times (design review H3).
 - The clean-checkout build of all three releases in one `make signoff`.
+- The first beat stranded when `ENABLE` falls (design review E1), which
+  release 1.3 mends.
 - Release 1.1's open items and release 1.0's weaknesses below carry over, but
   for the thin margins, which release 1.2 widens.
 
-Release 1.2's database is made by `make hold-recovery` from release 1.1's
-(`make header-crc`, which `make hold-recovery` builds first), and its
-sign-off is `signoff run signoff/wenc_hold_recovery.toml`. Releases 1.0 and
+At commit 397cbc1, release 1.2's database is made by `make hold-recovery`
+from release 1.1's (`make header-crc`, which `make hold-recovery` builds
+first), and its sign-off is `signoff run signoff/wenc_hold_recovery.toml`. Releases 1.0 and
 1.1 build as before: `flow/eco.tcl` takes the recovery's margins from the
 environment and keeps 5 ps and the old test when they are unset; release
 1.0's ECO stage run again with it gave run 18's `final.def` and `final.v`
@@ -168,10 +231,9 @@ clock nets, up to 170 um from the change (runs/18); the clock figures moved by
 less than 1 ps. If a later ECO pass on release 1.1's database had to reroute,
 it could meet the router's DRT-1231 stop on that pin; none did.
 
-Release 1.0 stays buildable. `make eco` or `make signoff` builds its
-database in `build/wenc/` from the committed `rtl/` and `flow/`, and
-`signoff run signoff/wenc.toml` signs it off on its own. Release 1.1's
-sources are made by `make header-crc-src` in `build/header_crc/src/`, its
+At commit 397cbc1, `make eco` builds release 1.0's database in `build/wenc/`
+from the committed `rtl/` and `flow/`, and `signoff run signoff/wenc.toml`
+signs it off on its own. Release 1.1's sources are made by `make header-crc-src` in `build/header_crc/src/`, its
 database by `make header-crc` in `build/header_crc/`, and its sign-off is
 `signoff run signoff/wenc_header_crc.toml`.
 
@@ -261,30 +323,31 @@ figure that rests on the typical-only SRAM views is an estimate.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It checks the reference model, holds
-the flow SDC to the functional SDC less its case analysis (`make check-sdc`), runs
-`signoff run signoff/wenc.toml --only lock,design,bench,coverage,mutants`, checks
-that every root clock gate stays shut while the design rests (`make idle-gates`),
-synthesizes the block, takes it through floorplan and placement, runs
+The test command is `bash .ci/run`. It makes the patched copy of the sources
+(`make src`), checks the patched reference model, holds the flow SDC to the
+functional SDC less its case analysis (`make check-sdc`), checks that every
+root clock gate stays shut while the design rests (`make idle-gates`), proves
+the header CRC (`make prove-crc`), runs
+`signoff run signoff/wenc_first_beat.toml --only lock,design,bench,coverage,mutants`
+beside synthesis, runs the stop parts on release 1.2's input coder
+(`make sees-change`), takes the block through floorplan and placement, runs
 `signoff run --early` on the placed database and holds the placement to the
-frozen outline and to the floorplan and scan targets. For release 1.1 it runs
-`signoff run signoff/wenc_header_crc.toml --only lock,design,bench` on the
-patched copy beside synthesis (`make header-crc-bench`) and the header CRC
-proof (`make header-crc-prove`). With an empty HOME and an empty build folder
-it passed 13 of 13 steps in 1,219 s at commit 9b2d20a (1,285 s at
-7def612, with the patched copy's bench 169 s beside synthesis and the proof
-1 s), and the repository's CI passed
-on commit 6a58d1c, with the patched copy's bench, in 908 s.
+frozen outline and to the floorplan and scan targets. With an empty HOME and
+an empty build folder it passed 14 of 14 steps in 1,204 s at commit 73521c1
+(the bench 426 s beside synthesis).
 
 Other targets:
 
 | command | what it does |
 |---|---|
-| `make cases` | regenerates the test vectors in `tests/cases/` from the model |
-| `make check-model` | the model's self-checks |
+| `make src` | the patched copy of the sources, with its cases and design description, in `build/wenc/src/` |
+| `make cases` | regenerates release 1.0's test vectors in `tests/cases/` from the committed model |
+| `make check-model` | the patched model's self-checks |
 | `make check-sdc` | the flow SDC against the functional SDC less its two case-analysis lines, then once against a copy with one hold margin changed, which must fail |
-| `make bench` | the testbench through `signoff` |
-| `make synth` | synthesis into `build/wenc/synth/` |
+| `make bench` | the patched copy's testbench through `signoff` |
+| `make sees-change` | each part of the stop run on release 1.2's input coder, where each must fail while the other 11 runs pass; it fails when given release 1.3's coder |
+| `make prove-crc` | a SAT proof (Yosys) that every header the input coder loads is a multiple of x^4 + x + 1, for every register and input value; it must then fail, with a counterexample, on release 1.0's input coder and on a copy whose CRC leaves out field bit 11 |
+| `make synth` | synthesis of the patched copy into `build/wenc/synth/` |
 | `make floorplan`, `make place` | the floorplan, scan and placement stages |
 | `make check-floorplan`, `make check-place` | the floorplan, scan and supply checks; the floorplan check also runs once on a copy whose die is one site wider, which must fail |
 | `make early` | `signoff run --early` on the placed database |
@@ -292,27 +355,14 @@ Other targets:
 | `make grt`, `make route` | global routing with repair, then detailed routing (12 threads) |
 | `make finish`, `make eco` | fill, then the scripted ECO stage (a macro-clock pass, then six timing passes of one corner and one mode each) and the final database, netlist and GDS |
 | `make views` | the hand-off views: LEF, Liberty at SS, TT and FF (a session each, from an SDC without a driving cell, with the `clk_ctrl` ports related to `clk`), SPEF per corner, netlist, SDC per mode, GDS and the routed clock report |
-| `make signoff` | rebuilds what is out of date for the three releases, then runs side by side the whole `signoff run` of each release and the project's own scripts on each final database (for release 1.1 also the header CRC proof and the sees-change run, for release 1.2 the except check and the trial), the clock report on extracted parasitics and the views; it fails if any step of any release fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make fourstate`, `make idle-gates`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts; `idle-gates` also runs once on a copy of the RTL whose engine gate is held awake, which must fail |
-| `make header-crc-src` | release 1.1's patched copy of the sources, with its cases, in `build/header_crc/src/` |
-| `make header-crc-bench` | the patched copy's bench through `signoff/wenc_header_crc.toml` |
-| `make header-crc-prove` | a SAT proof (Yosys) that every header the patched input coder loads is a multiple of x^4 + x + 1, for every register and input value; it must then fail, with a counterexample, on release 1.0's input coder and on a copy whose CRC leaves out field bit 11 |
-| `make header-crc-sees-change` | the patched bench on release 1.0's input coder, which must fail on the header in every run |
-| `make header-crc` | the ECO stage: patched synthesis, the patch on release 1.0's final database, release 1.0's six timing passes, and release 1.1's final database, netlist and GDS in `build/header_crc/` |
-| `make header-crc-views` | release 1.1's hand-off views |
-| `make hold-recovery-choose` | release 1.2's choice: every hold cell timed in six scenarios, the cells to remove and to resize, checked in each (`build/hold_recovery/select/`) |
-| `make hold-recovery-trial` | the checks with one hold cell removed that hold needs, which must report the miss at FF |
-| `make hold-recovery-except` | the `[frozen]` except list of `signoff/wenc_hold_recovery.toml` against the choice, then once against a copy that lacks one cell, which must fail |
-| `make hold-recovery` | the recovery on release 1.1's final database, the six timing passes, and release 1.2's final database, netlist and GDS in `build/hold_recovery/` |
-| `make hold-recovery-views`, `make hold-recovery-clock-report` | release 1.2's views; its clock report, with the hold-buffer share held to 3.0% and each clock figure to release 1.1's plus 2 ps |
+| `make port-report` | the worst slack at each group of ports on the final database: setup at SS in func, hold at FF in func and in shift, a session each |
+| `make signoff` | rebuilds what is out of date for release 1.3, then runs side by side the whole `signoff run signoff/wenc_first_beat.toml` and the project's own scripts on the final database (the CRC proof, the sees-change run, the extraction, four-state, idle gates, scan shift, cell mix, power ratio, the routed clock report, the port report and the views); it fails if any step fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make fourstate`, `make idle-gates`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts; `idle-gates` also runs once on a copy of the RTL whose engine gate is held awake and once on a copy whose input gate is held awake, each of which must fail |
 
 Each stage is redone when the content of its inputs changes.
 
-In run 15, one uninterrupted `make -j2 signoff SIGNOFF_ARGS=--record` from a
-fresh clone and an empty build folder, on 15 cores with 4 threads a stage and
-12 for detailed routing and the ECO stage, took 133 minutes: synthesis to fill
-49 minutes, the ECO stage 41 (29 of them in its one reroute), and sign-off
-with the project's scripts and the views 43.
+The targets of releases 1.1 and 1.2 (`make header-crc-*`, `make hold-recovery-*`) are those of commit
+397cbc1.
 
 ## Tools
 
@@ -332,8 +382,9 @@ are installed and none is copied into the repository.
 | `model/` | the Python reference model, which writes `tests/cases/` |
 | `constraints/` | one SDC per mode, and the flow's SDC |
 | `flow/` | synthesis settings and the Tcl stages of the flow |
-| `eco/header_crc/` | release 1.1: the RTL, model and bench patches and the functional ECO stage |
+| `eco/header_crc/` | the header CRC's RTL, model and bench patches and its proof, part of release 1.3; release 1.1's ECO stage |
+| `eco/first_beat/` | release 1.3's RTL and bench patches, the script that makes the patched copy and the sees-change run |
 | `eco/hold_recovery/` | release 1.2: the hold-cell choice, its checks and the recovery stage |
-| `signoff/` | the sign-off configurations of the three releases and the locked limits |
+| `signoff/` | the sign-off configurations of releases 1.0 to 1.3, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
