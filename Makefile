@@ -176,7 +176,8 @@ $(BUILD)/6_finish.odb: $(BUILD)/finish.sha
 # clock buffer of its own (runs/10). The tree stage now builds those buffers (runs/13), so on
 # this design the pass finds nothing to mend and copies its input. It stays as a check. A pass
 # that mends reruns the detailed router over the whole layout, so it takes the router's thread
-# count.
+# count. A pass whose detailed routing stops with DRT-1231 runs again in a new session with the
+# nets of the named pins rerouted too, up to four attempts (flow/eco.tcl, runs/22).
 ECO_PASSES := 1:slow:func 2:fast:func 3:fast:shift 4:slow:shift 5:slow:func 6:fast:func
 ECO_DIR := $(BUILD)/eco
 
@@ -196,8 +197,20 @@ $(BUILD)/final.gds: $(BUILD)/eco.sha
 	for pass in $(ECO_PASSES); do \
 	  IFS=: read -r number corner mode <<< "$$pass"; \
 	  output=$(ECO_DIR)/$$number-$$corner-$$mode.odb; \
-	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_CORNER=$$corner ECO_MODE=$$mode NUM_CORES=$(ROUTE_CORES) \
-	    openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_$$number.log; \
+	  pins=$(ECO_DIR)/$$number-$$corner-$$mode.reroute_pins.txt; \
+	  rm -f $$pins $(BUILD)/logs/7_eco_$$number.*.log; \
+	  for attempt in 1 2 3 4; do \
+	    log=$(BUILD)/logs/7_eco_$$number.log; \
+	    if [ $$attempt -gt 1 ]; then log=$(BUILD)/logs/7_eco_$$number.$$attempt.log; fi; \
+	    if ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_CORNER=$$corner ECO_MODE=$$mode ECO_REROUTE_PINS=$$pins \
+	      NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $$log; then \
+	      break; \
+	    fi; \
+	    if [ $$attempt -eq 4 ] || ! grep -q "stopped with DRT-1231" $$log; then \
+	      echo "eco: pass $$number failed in attempt $$attempt, see $$log"; exit 1; \
+	    fi; \
+	    echo "eco: pass $$number stopped with DRT-1231 in attempt $$attempt; attempt $$((attempt + 1)) reroutes the nets in $$pins too"; \
+	  done; \
 	  input=$$output; \
 	done; \
 	FINAL_INPUT=$$input $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log

@@ -248,6 +248,30 @@ foreach inst $moved {
     }
   }
 }
+# Add the nets of the pins on which an earlier attempt of this pass stopped with DRT-1231
+set reroute_file [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_PINS) : ""}]
+if {$reroute_file ne "" && [file exists $reroute_file]} {
+  set file [open $reroute_file]
+  set pin_names [split [string trim [read $file]] \n]
+  close $file
+  foreach pin_name $pin_names {
+    # The router writes the instance name with the database's escapes
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+      error "eco: $pass cannot read the pin name '$pin_name' in $reroute_file"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: $pass cannot find the instance $inst_name listed in $reroute_file"
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: $pass cannot find the net on $pin_name listed in $reroute_file"
+    }
+    set net [$iterm getNet]
+    dict set touched [$net getName] $net
+    puts "eco: $pass net [$net getName] on $pin_name rerouted too, after DRT-1231 in an earlier attempt"
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -292,7 +316,37 @@ if {[llength $moved] == 0} {
   global_route -end_incremental -congestion_report_file $reports/$pass.grt_congestion.rpt
   # As in the route stage, ten iterations: the one marker that the floorplan leaves (runs/09)
   # kept the router busy for all 64 and 20 minutes otherwise.
-  detailed_route -output_drc $reports/$pass.route_drc.rpt -droute_end_iter 10 -verbose 1
+  # The incremental router can stop with DRT-1231 on a pin of a net that the pass did not touch
+  # (runs/21: u_interleaver.info_write_data[18]/D, 80 um from the nearest new cell), when a
+  # worker rips that net up in a later iteration. The pass then writes the pin to the file that
+  # ECO_REROUTE_PINS names and fails; make runs the pass again in a new session, which destroys
+  # the wires of each listed pin's net with those of the touched nets (see above). A second
+  # detailed_route in the session that stopped does not serve: in runs/22 it kept 280 markers
+  # through all ten iterations. The router's messages go to a log that is printed afterwards,
+  # so that the pin names can be read back.
+  set route_log $reports/$pass.route.log
+  utl::redirectFileBegin $route_log
+  set failed [catch {
+    detailed_route -output_drc $reports/$pass.route_drc.rpt -droute_end_iter 10 -verbose 1
+  } message]
+  utl::redirectFileEnd
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  puts -nonewline $text
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$reroute_file eq "" || [llength $pins] == 0} {
+      error "eco: $pass detailed routing failed: $message"
+    }
+    set file [open $reroute_file a]
+    foreach {match pin_name} $pins {
+      puts $file $pin_name
+      puts "eco: $pass DRT-1231 on $pin_name, written to $reroute_file for the next attempt"
+    }
+    close $file
+    error "eco: $pass detailed routing stopped with DRT-1231"
+  }
   if {[file exists $reports/$pass.route_drc.rpt]} {
     set report [open $reports/$pass.route_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $report]]
