@@ -38,6 +38,33 @@ if {$scan_buffers != 16} {
 }
 puts "place_repair: buffered $scan_buffers scan outputs"
 
+# Buffer the scan inputs
+# Stitching joins each scan_in port straight to its chain's first SI pin, so the port had a
+# buffer only where hold repair later put a hold cell there; in run 23 scan_in[12] had none and
+# failed sign-off's port_buffers. Each gets a BUFx2 inside the core next to its pin.
+set scan_buffers 0
+foreach port [get_ports scan_in*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "place_repair: [get_full_name $port] has no net"
+  }
+  set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"]
+  if {[llength $loads] != 1} {
+    error "place_repair: [get_full_name $port] drives [llength $loads] pins, expected the first SI of its chain"
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name scan_in_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr scan_buffers
+}
+if {$scan_buffers != 16} {
+  error "place_repair: buffered $scan_buffers scan inputs, expected 16"
+}
+puts "place_repair: buffered $scan_buffers scan inputs"
+
 # Repair slew, capacitance and fanout
 # The 20% margins leave room for the wire that routing adds to the placement estimate.
 repair_design -slew_margin 20 -cap_margin 20

@@ -141,6 +141,63 @@ foreach region $regions {
 }
 puts "scan_stitch: chains follow the gated branches within each region"
 
+# Keep the clock divider off the chain ends
+# The divider's flop is clocked from the trunk, ahead of the tree's leaves (0.10 ns against a
+# mean of 0.29 ns at SS in run 23), so as the first or last flop of a chain it becomes a port
+# register of scan_in or scan_out and fails sign-off's port skew. In run 23 it headed chain 12.
+# Every flop whose output reaches an input of the test clock mux through inverters and buffers
+# moves to the middle of its chain.
+set clock_sources {}
+set frontier {}
+foreach iterm [$mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend frontier [$iterm getNet]
+  }
+}
+for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
+  set next_frontier {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        dict set clock_sources [$inst getName] 1
+      } elseif {[regexp {^(INV|BUF)} $master]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next_frontier [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next_frontier
+}
+if {[dict size $clock_sources] == 0} {
+  error "scan_stitch: no flop drives the test clock mux u_clocking.u_ctrl_mux.u_mux"
+}
+set moved_sources 0
+set kept_regions {}
+foreach order $ordered_regions {
+  set ends {}
+  foreach index [list 0 [expr {[llength $order] - 1}]] {
+    if {[dict exists $clock_sources [[lindex $order $index 2] getName]]} {
+      lappend ends $index
+    }
+  }
+  foreach index [lsort -integer -decreasing -unique $ends] {
+    set item [lindex $order $index]
+    set order [lreplace $order $index $index]
+    set order [linsert $order [expr {[llength $order] / 2}] $item]
+    incr moved_sources
+    puts "scan_stitch: [[lindex $item 2] getName] drives the clock mux and moves from a chain end to the middle"
+  }
+  lappend kept_regions $order
+}
+set ordered_regions $kept_regions
+puts "scan_stitch: [dict size $clock_sources] flops drive the clock mux, $moved_sources moved off a chain end"
+
 # Give each region the scan ports nearest to it
 # Regions sorted by their mean x take the chain numbers whose scan_in pins are sorted by x.
 set region_keys {}
