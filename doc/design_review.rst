@@ -261,4 +261,30 @@ the run that found it.
      - ``fsm_encoding = "none"`` on the state register keeps it binary in
        both readings.
      - ``rtl`` 6 of 6 on the synthesized netlist with the attribute (runs/20)
-       and in release 1.3's sign-off (runs/21).
+       and on the final netlist of run 23 (runs/23).
+   * - E4
+     - An ECO pass's incremental detailed route stopped with DRT-1231 (no
+       access point) on the D pin of ``u_interleaver.info_write_data[18]``,
+       a flop that no change touched, 61 um from the nearest new cell, when
+       a later router iteration ripped its net up. Rerouting the nets of
+       every cell within 3 um of the new cells did not help.
+     - moderate
+     - The pass writes the pin to a list and fails; make runs it again in a
+       new session that reroutes the listed pins' nets with the touched ones
+       (up to four attempts). A second router call in the same session kept
+       280 markers and is not used.
+     - Runs 22 and 23: the second attempt routed with 0 markers, hold +8.0 ps
+       at FF.
+   * - E5
+     - Scan stitching could start or end a chain on the clock divider's
+       flop, which is clocked from the trunk about 190 ps ahead of the
+       leaves, so a ``scan_in`` or ``scan_out`` port got that skew; and it
+       joined each ``scan_in`` port straight to an SI pin, buffered only if
+       hold repair happened to put a hold cell there.
+     - moderate
+     - The scan stage moves each flop that drives the test clock mux off the
+       chain ends and buffers every ``scan_in`` port.
+     - Run 23 failed ``clocks`` (187.5 ps port skew at SS on ``scan_in[12]``)
+       and ``electrical`` (``port_buffers``); the placement stage with the fix
+       moves the divider and buffers 16 inputs (commit cd73284). Run 24
+       builds it.

@@ -46,22 +46,37 @@ the other 11 runs pass. At K = 16 the three parts also fail on release 1.2's
 RTL and pass on release 1.3's (runs/21). `make idle-gates` now also fails on
 a copy whose input gate is held awake, the gate whose wake term changed.
 
-Where release 1.3 stands (`signoff/pending` lists both misses):
+Two flow changes came with release 1.3's layouts. An ECO pass whose
+incremental detailed route stops with DRT-1231 on a pin that it did not
+touch runs again in a new session that reroutes that pin's net too (`make
+eco`, up to four attempts; design review E4, runs/22). The scan stage keeps
+the clock divider's flop off the chain ends and buffers every `scan_in`
+port (design review E5).
+
+Where release 1.3 stands (`signoff/pending` lists the miss):
 
 - Run 20 built the first layout, without the binary state encoding, and
-  signed it off but for `rtl`: `SIGNOFF FAIL wenc_first_beat: 27 passed;
-  failed: rtl`. Gatesim passed 24 of 24 with the stop run on the synthesized
-  and the final netlist, and every project script passed. Setup at SS was
-  +31.1 ps and hold at FF +6.8 ps; 3,063 hold cells (5.5%), 57.27 mW
-  (runs/20-first-beat-layout.rst). The `rtl` check could not pair the one-hot
-  state bits of `u_control`; with the encoding kept binary (commit 7969a12)
-  the synthesized netlist passes it 6 of 6.
-- Run 21 built commit 7969a12 from a clean checkout and stopped in the ECO
-  stage: pass 2 (FF, func) placed three hold buffers and the router stopped
-  with DRT-1231 on the D pin of `u_interleaver.info_write_data[18]`, twice
-  (runs/21-release-1-3.rst). There is no signed-off layout of release 1.3.
+  signed it off but for `rtl` (3 of 6: one-hot state bits of `u_control`
+  not paired); runs/20-first-beat-layout.rst.
+- Run 21 built commit 7969a12 from a clean checkout and stopped in ECO
+  pass 2 with DRT-1231 (runs/21-release-1-3.rst). Run 22 showed that a new
+  session of that pass, with the pin's net rerouted, routes with 0 markers
+  (runs/22-eco-reroute.rst).
+- Run 23 built commit b456e03 from a clean checkout in one `make signoff`,
+  2 h 24 min: the ECO retry worked (pass 2 routed in its second attempt),
+  and `rtl` passed 6 of 6 on the final netlist. Sign-off failed on `clocks`
+  and `electrical`: chain 12 began at the clock divider's flop, so
+  `scan_in[12]` had 187.5 ps of port skew at SS (limit 45.45 ps) and no port
+  buffer. Every other check and every project script passed: setup at SS
+  +35.5 ps, hold at FF +8.0 ps, gatesim 24 of 24, 3,067 hold cells (5.5%),
+  57.32 mW (estimate); runs/23-release-1-3-clean.rst. Commit cd73284 fixes
+  the scan stage.
+- Run 24 builds commit cd73284 from run 23's floorplan in a development
+  build; it had not finished when this was written, so release 1.3 has no
+  signed-off layout.
 - With an empty HOME and an empty build folder, `bash .ci/run` passed 14 of
-  14 steps in 1,204 s at commit 73521c1.
+  14 steps in 1,204 s at commit 73521c1; the CI of later commits is not
+  recorded here.
 
 Releases 1.0, 1.1 and 1.2 are built and signed off at commit 397cbc1, whose
 `make signoff` makes all three. Their ECO stages and configurations stay in
