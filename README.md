@@ -368,7 +368,7 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make clock-report` | the clock tree, repair in both modes, and the clock report at placement estimates |
 | `make grt`, `make route` | global routing with repair, then detailed routing (12 threads) |
-| `make finish`, `make eco` | fill, then the scripted ECO stage (a macro-clock pass, then six timing passes of one corner and one mode each) and the final database, netlist and GDS |
+| `make finish`, `make eco` | fill, then the scripted ECO stage (a macro-clock pass, then six timing passes of one corner and one mode each; a pass whose router stops with DRT-1231 runs again with the named pins' nets rerouted, up to four attempts) and the final database, netlist and GDS |
 | `make views` | the hand-off views: LEF, Liberty at SS, TT and FF (a session each, from an SDC without a driving cell, with the `clk_ctrl` ports related to `clk`), SPEF per corner, netlist, SDC per mode, GDS and the routed clock report |
 | `make port-report` | the worst slack at each group of ports on the final database: setup at SS in func, hold at FF in func and in shift, a session each |
 | `make signoff` | rebuilds what is out of date for release 1.3, then runs side by side the whole `signoff run signoff/wenc_first_beat.toml` and the project's own scripts on the final database (the CRC proof, the sees-change run, the extraction, four-state, idle gates, scan shift, cell mix, power ratio, the routed clock report, the port report and the views); it fails if any step fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
