@@ -287,4 +287,4 @@ the run that found it.
      - Run 23 failed ``clocks`` (187.5 ps port skew at SS on ``scan_in[12]``)
        and ``electrical`` (``port_buffers``); the placement stage with the fix
        moves the divider and buffers 16 inputs (commit cd73284). Run 24
-       builds it.
+       passes ``clocks`` (port skew 27.2 ps at SS) and ``electrical``.

@@ -6,11 +6,11 @@ computes the parity of a systematic QC-LDPC code of 8,192 bits (28
 information and 4 parity block columns of 256 x 256 circulants), codes the
 parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
-with 18 SRAM macros and 38,529 standard cells at synthesis.
+with 18 SRAM macros and 38,515 standard cells at synthesis (release 1.3).
 
-![Final layout of release 1.2, run 19](runs/19-final-layout.png)
+![Final layout of release 1.3, run 24](runs/24-final-layout.png)
 
-## Release 1.3, not yet signed off
+## Release 1.3
 
 Release 1.3 applies `ENABLE` in one place, where `s_axis` takes the first
 beat of a codeword. A first beat that was taken is completed with its
@@ -53,30 +53,49 @@ eco`, up to four attempts; design review E4, runs/22). The scan stage keeps
 the clock divider's flop off the chain ends and buffers every `scan_in`
 port (design review E5).
 
-Where release 1.3 stands (`signoff/pending` lists the miss):
+Run 24 built commit cd73284 and signed it off: `SIGNOFF PASS
+wenc_first_beat: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record` (runs/24-release-1-3.rst). It ran in a development
+checkout whose build folder held run 23's synthesis and floorplan, made from
+a clean checkout of b456e03 with the same inputs to those stages; make
+redid placement onward by their content stamps. A single clean-checkout
+`make signoff` of cd73284 or later has not been run. `final.def` md5
+36a1c7078d7dcc06a2236754e500589b, `final.v` md5
+6973ca57bb6ce8b8c999b24bdfacfd9b.
 
-- Run 20 built the first layout, without the binary state encoding, and
-  signed it off but for `rtl` (3 of 6: one-hot state bits of `u_control`
-  not paired); runs/20-first-beat-layout.rst.
-- Run 21 built commit 7969a12 from a clean checkout and stopped in ECO
-  pass 2 with DRT-1231 (runs/21-release-1-3.rst). Run 22 showed that a new
-  session of that pass, with the pin's net rerouted, routes with 0 markers
-  (runs/22-eco-reroute.rst).
-- Run 23 built commit b456e03 from a clean checkout in one `make signoff`,
-  2 h 24 min: the ECO retry worked (pass 2 routed in its second attempt),
-  and `rtl` passed 6 of 6 on the final netlist. Sign-off failed on `clocks`
-  and `electrical`: chain 12 began at the clock divider's flop, so
-  `scan_in[12]` had 187.5 ps of port skew at SS (limit 45.45 ps) and no port
-  buffer. Every other check and every project script passed: setup at SS
-  +35.5 ps, hold at FF +8.0 ps, gatesim 24 of 24, 3,067 hold cells (5.5%),
-  57.32 mW (estimate); runs/23-release-1-3-clean.rst. Commit cd73284 fixes
-  the scan stage.
-- Run 24 builds commit cd73284 from run 23's floorplan in a development
-  build; it had not finished when this was written, so release 1.3 has no
-  signed-off layout.
-- With an empty HOME and an empty build folder, `bash .ci/run` passed 14 of
-  14 steps in 1,204 s at commit 73521c1; the CI of later commits is not
-  recorded here.
+| figure (signoff, run 24) | release 1.3 | release 1.2 (run 19) |
+|---|---|---|
+| setup at SS, TT, FF (func) | +28.3, +166.0, +229.6 ps | +20.4, +197.1, +250.4 ps |
+| hold at SS, TT, FF (func) | +14.5, +8.1, +0.7 ps | +28.2, +21.5, +11.8 ps |
+| hold at FF in shift | +0.7 ps | +12.1 ps |
+| standard-cell area, utilization | 5,669.3 um2, 51.4% | 5,551.0 um2 |
+| power at the workload (estimate) | 57.32 mW | 57.01 mW |
+| IR drop, VDD and VSS (estimate) | 0.88%, 1.04% | |
+| port skew at SS, clk_core and clk_ctrl | 27.2, 8.7 ps | |
+| wire | 289,415 um | 289,450 um |
+
+The road to it: run 20 built the first layout and failed only `rtl`, which
+the binary state encoding mends (design review E3); run 21 stopped in ECO
+pass 2 with DRT-1231, which runs 22 and 23 show the retry mends (E4); run
+23, a clean checkout of b456e03, failed `clocks` and `electrical` on
+`scan_in[12]`, which the scan stage's fix mends (E5). Records in runs/20 to
+runs/24.
+
+What stays open in release 1.3:
+
+- Hold at FF is +0.7 ps, on a scan hop inside the block
+  (`u_interleaver.gearboxes[5].held[29]` to `u_parity_engine.generator[24]/SI`),
+  under the 4 to 6 ps by which flat top timing read a block's internal hold
+  worse; release 1.2's 12 ps hold recovery and margins are not carried to
+  the new layout, and the ECO passes mend only what is below 0 ps.
+- Setup at SS is +28.3 ps, with the hold cells of a fresh layout (5.5% of
+  the cell area in run 23).
+- No clean-checkout `make signoff` of the release commit yet.
+- The chains' order changed with the scan stage (the divider moved into
+  chain 12's middle, every `scan_in` buffered), so test patterns of earlier
+  releases do not apply.
+- Release 1.0's weaknesses below carry over: capture setup is not timed
+  (design review H3) and mutants 93, 95 and 107 survive.
 
 Releases 1.0, 1.1 and 1.2 are built and signed off at commit 397cbc1, whose
 `make signoff` makes all three. Their ECO stages and configurations stay in
