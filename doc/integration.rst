@@ -19,6 +19,26 @@ off), the figure was not measured again on the release. The kit's SRAM views are
 timing through the macros, power and IR drop are estimates (see SRAM
 macros).
 
+Release 1.3
+-----------
+
+Release 1.3 completes a first beat that ``s_axis`` took even if ``ENABLE``
+falls before its codeword starts (specification, ``ENABLE``). It is a new
+layout from the sources, on release 1.0's floorplan and pins, signed off in
+run 24 (commit cd73284): setup at SS +28.3 ps, hold +0.7 ps at FF in func and
+shift, port skew at SS 27.2 ps (``clk_core``) and 8.7 ps (``clk_ctrl``),
+57.32 mW at the workload (estimate). Every cell, wire and view is new: take
+all of ``build/wenc/views/`` again and time the top's ports with them. The
+figures and tables of the sections below are those of the runs they name,
+not of release 1.3; the views of run 24 were not read back as run 14's were.
+
+For the top, two changes matter. The block's internal hold at FF is +0.7 ps,
+less than the 4 to 6 ps by which flat timing at a top can read a block's
+hold worse, so time the block flat at the top before taping out. The scan
+chains were stitched again: every ``scan_in`` port now has a buffer, and the
+clock divider's flop sits inside chain 12 rather than at its head, so test
+patterns must be generated from release 1.3's netlist.
+
 Release 1.2
 -----------
 
