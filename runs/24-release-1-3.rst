@@ -61,8 +61,22 @@ sign-off, but under the 4 to 6 ps by which flat timing at a top read a
 block's internal hold worse. The ECO passes mend only what is below 0 ps, so
 none of them touched it.
 
-Project scripts of the same command, as far as they had run when this record
-was written: prove-crc, sees-change, final-spef, fourstate, idle-gates,
-scan-shift (16 chains, 0 wrong bits) and cell-mix exit 0. The results of
-power-ratio, clock-report-final, port-report and views are in the closing
-lines of this record only if they were in before the record was committed.
+Project scripts of the same command: prove-crc, sees-change, final-spef,
+fourstate, idle-gates, scan-shift (16 chains, 0 wrong bits), cell-mix,
+power-ratio (3.34%: 16.136 mW sustained, 0.539 mW idle, estimate) and
+clock-report-final exit 0. The routed clock report: clk_core insertion 305.8
+ps and skew 56.0 ps at SS, macros 16.8 ps off the flop mean; clk_ctrl 361.9
+and 13.5 ps; clock-pin slew at TT 36.2 and 15.0 ps; 3,144 hold cells, 317.8
+um2, 5.6% of the standard-cell area. port-report exit 0 (it reports, it
+does not judge); views had not ended when this record was committed.
+
+The port report disagrees with sign-off at one group. Hold at FF in func:
+``scan_in`` -3.8 ps (``scan_in[5]`` to ``u_parity_engine.generator[387]/SI``),
+``m_axis_tready`` and ``rst_n`` +4.9 ps; in shift ``scan_in`` +7.6 ps and
+``s_axil`` inputs +9.3 ps. Sign-off's worst hold in func at FF is +0.7 ps on
+an internal path, so it does not see the -3.8 ps; the report's own session
+(its choice of the port delays' reference register, or the order of SDC and
+parasitics) was not compared with sign-off's. Until that is traced, the
+``scan_in`` hold at FF in func is an open item of release 1.3. Setup at SS
+at the ports: ``s_axil`` inputs +27.8 ps, ``s_axis`` inputs +42.8 ps,
+``scan_in`` +47.4 ps.

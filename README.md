@@ -88,8 +88,12 @@ What stays open in release 1.3:
   under the 4 to 6 ps by which flat top timing read a block's internal hold
   worse; release 1.2's 12 ps hold recovery and margins are not carried to
   the new layout, and the ECO passes mend only what is below 0 ps.
-- Setup at SS is +28.3 ps, with the hold cells of a fresh layout (5.5% of
-  the cell area in run 23).
+- `make port-report` reads hold at FF in func at `scan_in[5]` as -3.8 ps
+  (to `u_parity_engine.generator[387]/SI`), where sign-off's worst hold is
+  +0.7 ps; the two sessions were not compared, so this stays open
+  (runs/24).
+- Setup at SS is +28.3 ps, with the hold cells of a fresh layout: 3,144,
+  5.6% of the cell area.
 - No clean-checkout `make signoff` of the release commit yet.
 - The chains' order changed with the scan stage (the divider moved into
   chain 12's middle, every `scan_in` buffered), so test patterns of earlier
