@@ -68,7 +68,8 @@ clock-report-final exit 0. The routed clock report: clk_core insertion 305.8
 ps and skew 56.0 ps at SS, macros 16.8 ps off the flop mean; clk_ctrl 361.9
 and 13.5 ps; clock-pin slew at TT 36.2 and 15.0 ps; 3,144 hold cells, 317.8
 um2, 5.6% of the standard-cell area. port-report exit 0 (it reports, it
-does not judge); views had not ended when this record was committed.
+does not judge), and views exit 0. The make ended at 16:16:57 with exit 0,
+1 h 49 min 31 s after its start (``/usr/bin/time``).
 
 The port report disagrees with sign-off at one group. Hold at FF in func:
 ``scan_in`` -3.8 ps (``scan_in[5]`` to ``u_parity_engine.generator[387]/SI``),
