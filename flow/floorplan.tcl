@@ -160,10 +160,12 @@ tapcell -distance 25 \
   -halo_width_y $halo
 
 # Place the clock and reset pins at the south middle
-# clk enters on the centre line, where the hand-built trunk starts.
+# clk enters on the centre line, where the hand-built trunk starts. Both pins are one track wide
+# (0.024 um): an M5 shape may not be an even multiple of the minimum width wide (ASAP7 Design Rule
+# Manual, Table 3.14.1, M4.W.3 as it applies to M5), and the router's wire on the pin is 0.024 wide.
 set middle_x [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M5 -location [list $middle_x 0] -pin_size {0.048 0.384} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle_x + 4.32}] 0] -pin_size {0.048 0.384} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $middle_x 0] -pin_size {0.024 0.384} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle_x + 4.32}] 0] -pin_size {0.024 0.384} -force_to_die_boundary
 
 # Place the other pins by edge
 # The user stream enters at mid height on the west and the write channel leaves from the band
