@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: src cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
   check-sdc fourstate idle-gates scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff \
-  prove-crc sees-change port-report
+  prove-crc sees-change port-report short-edges-test
 
 # patched copy of the sources
 src: $(SRC)/design.json
@@ -354,6 +354,11 @@ cell-mix: $(CHECK_DB)
 
 power-ratio: $(CHECK_DB) $(SRC)/design.json
 	TESTS_BUILD=$(BUILD)/tests bash $(SRC)/tests/power_ratio.sh $(CHECK_DB) $(CHECK_SPEF)
+
+# The own rule deck for spacing at short edges (signoff/rules/short_edges.drc), on a layout with
+# one gap just under and one at each limit
+short-edges-test:
+	$(PYTHON_EXE) tests/short_edges.py $(BUILD)/tests/short_edges
 
 ci:
 	bash .ci/run

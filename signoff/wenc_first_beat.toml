@@ -56,3 +56,10 @@ sdc = ["constraints/wenc_shift.sdc"]
 workload = "test=workload,cases=cases"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# own rule deck
+# The flow's deck drops the tip-to-side and tip-to-tip markers of M1 to M3 (ASAP7 Design Rule
+# Manual, Table 3.12.1, S.2 to S.5); this deck measures those gaps by the lengths of the two edges.
+# tests/short_edges.py holds it to a layout with one gap under and one at each limit.
+[decks]
+own = ["signoff/rules/short_edges.drc"]
