@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: src cases check-model bench synth floorplan place check-floorplan check-place early ci FORCE \
   check-sdc fourstate idle-gates scan-shift cell-mix power-ratio cts clock-report clock-report-final final-spef signoff-run own-scripts grt route finish eco views signoff \
-  prove-crc sees-change port-report short-edges-test
+  prove-crc sees-change port-report short-edges-test drc-full
 
 # patched copy of the sources
 src: $(SRC)/design.json
@@ -354,6 +354,10 @@ cell-mix: $(CHECK_DB)
 
 power-ratio: $(CHECK_DB) $(SRC)/design.json
 	TESTS_BUILD=$(BUILD)/tests bash $(SRC)/tests/power_ratio.sh $(CHECK_DB) $(CHECK_SPEF)
+
+# the flow's deck and the own short-edge deck over the whole die (a report: sign-off samples windows)
+drc-full: $(BUILD)/final.gds
+	$(PYTHON) flow/drc_full.py $(BUILD)/final.gds wenc $(BUILD)/reports/drc_full.txt
 
 # The own rule deck for spacing at short edges (signoff/rules/short_edges.drc), on a layout with
 # one gap just under and one at each limit

@@ -1,0 +1,69 @@
+"""Rule decks over the whole die: the flow's KLayout deck and the own short-edge deck.
+
+Sign-off runs the flow's deck on a sample of 10 um windows of a large die; this runs it, and
+signoff/rules/short_edges.drc, on the whole final GDS and writes the markers of each rule to
+REPORT (a report, not a verdict: the flow's deck has rules that the kit's cells and stock
+blocks break). Exit 1 when a deck does not run or writes no report that can be read.
+    python3 flow/drc_full.py GDS TOP REPORT
+"""
+
+import os
+import subprocess
+import sys
+import xml.etree.ElementTree as ElementTree
+from collections import Counter
+
+FLOW_DECK = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "drc", "asap7.lydrc")
+OWN_DECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "rules", "short_edges.drc")
+
+
+def run(deck, arguments, report, log):
+    if os.path.exists(report):
+        os.remove(report)
+    with open(log, "w") as handle:
+        code = subprocess.run(["klayout", "-b", "-r", deck] + arguments, stdout=handle, stderr=subprocess.STDOUT).returncode
+    if code != 0 or not os.path.exists(report):
+        sys.exit(f"drc-full: {os.path.basename(deck)} did not run (exit {code}), see {log}")
+    root = ElementTree.parse(report).getroot()
+    # the flow's deck writes its M1.S.2 under a blank name: take a blank name from the description
+    names = {}
+    for category in root.find("categories").findall("category"):
+        name = category.findtext("name")
+        names[name] = name if name.strip() else (category.findtext("description") or "").split(" ")[0]
+    rules = list(names.values())
+    counts = Counter({rule: 0 for rule in rules})
+    for item in root.find("items").findall("item"):
+        multiplicity = int(item.findtext("multiplicity") or 1)
+        counts[names[item.findtext("category").strip("'")]] += multiplicity
+    if not rules:
+        sys.exit(f"drc-full: {report} names no rule")
+    return counts
+
+
+def main():
+    gds, top, report = (os.path.abspath(argument) for argument in sys.argv[1:4])
+    top = os.path.basename(top)
+    folder = os.path.dirname(report)
+    os.makedirs(folder, exist_ok=True)
+    if not os.path.isfile(gds):
+        sys.exit(f"drc-full: no GDS at {gds}")
+    decks = [
+        ("flow deck", run(FLOW_DECK, ["-rd", f"in_gds={gds}", "-rd", f"report_file={folder}/drc_full_flow.lyrdb"],
+                          f"{folder}/drc_full_flow.lyrdb", f"{folder}/drc_full_flow.log")),
+        ("short-edge deck", run(OWN_DECK, ["-rd", f"input={gds}", "-rd", f"top_cell={top}", "-rd",
+                                           f"report={folder}/drc_full_short_edges.lyrdb"],
+                                f"{folder}/drc_full_short_edges.lyrdb", f"{folder}/drc_full_short_edges.log")),
+    ]
+    lines = [f"drc-full: {gds}, whole die"]
+    for name, counts in decks:
+        broken = {rule: count for rule, count in counts.items() if count}
+        lines.append(f"{name}: {len(counts)} rules, {len(broken)} with markers, {sum(broken.values())} markers")
+        for rule, count in sorted(broken.items()):
+            lines.append(f"  {rule}: {count}")
+    with open(report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
