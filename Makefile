@@ -91,11 +91,22 @@ $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/inputs.sha
 	cp $(SYNTH_DIR)/orfs/reports/asap7/wenc/base/synth_stat.txt $(SYNTH_DIR)/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
+# technology LEF: the kit's with the manual's end-of-line rules on M1 to M3
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+TECH_LEF := $(BUILD)/platform/asap7_tech_wenc.lef
+
+$(BUILD)/platform.sha: FORCE
+	@$(STAMP) $@ flow/tech_lef.py $(KIT_TECH_LEF)
+
+$(TECH_LEF): $(BUILD)/platform.sha
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/tech_lef.py $(KIT_TECH_LEF) $@
+
 # floorplan, power grid and scan flops
 floorplan: $(BUILD)/2_scan.odb
 
-$(BUILD)/floorplan.sha: $(SYNTH_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $(SYNTH_DIR)/1_synth.v flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl
+$(BUILD)/floorplan.sha: $(SYNTH_DIR)/1_synth.v $(TECH_LEF) FORCE
+	@$(STAMP) $@ $(SYNTH_DIR)/1_synth.v $(TECH_LEF) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl
 
 $(BUILD)/2_scan.odb: $(BUILD)/floorplan.sha
 	mkdir -p $(BUILD)/logs

@@ -10,7 +10,10 @@ def_file, image_file = sys.argv[1], sys.argv[2]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # Read the DEF with the kit's LEF views
-lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+# the flow's technology LEF (flow/tech_lef.py), named by flow/settings.tcl
+if "WENC_TECH_LEF" not in os.environ:
+    sys.exit("WENC_TECH_LEF is not set: run this from the flow, which sets it in flow/settings.tcl")
+lef_files = [os.environ["WENC_TECH_LEF"]]
 lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
 lef_files += [os.path.join(platform, "lef", f"{master}.lef") for master in ("fakeram7_64x256", "fakeram7_256x34")]
 options = db.LoadLayoutOptions()

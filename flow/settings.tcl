@@ -19,7 +19,11 @@ if {[info exists ::env(NUM_CORES)]} {
 }
 
 # Physical views
-set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+# The technology LEF is the kit's with the design rule manual's end-of-line rules on M1 to M3,
+# written by flow/tech_lef.py (make builds it before the floorplan). The GDS stream and the
+# layout pictures read it through WENC_TECH_LEF.
+set tech_lef $build_dir/platform/asap7_tech_wenc.lef
+set ::env(WENC_TECH_LEF) $tech_lef
 set cell_lefs {}
 foreach vt {L R SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
