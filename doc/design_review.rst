@@ -288,3 +288,33 @@ the run that found it.
        and ``electrical`` (``port_buffers``); the placement stage with the fix
        moves the divider and buffers 16 inputs (commit cd73284). Run 24
        passes ``clocks`` (port skew 27.2 ps at SS) and ``electrical``.
+   * - E6
+     - The floorplan drew the ``clk`` and ``rst_n`` pins 0.048 um wide on
+       M5, twice the layer's minimum width, which the manual forbids (ASAP7
+       Design Rule Manual, Table 3.14.1, W.3, as it applies to M5). The
+       flow's deck finds both, but sign-off runs it on a sample of a large
+       die's windows, and run 24's sample missed them.
+     - moderate
+     - Both pins are one track wide, 0.024 um, as the router's wire on them
+       (commit 2017f13).
+     - Run 25: ``signoff run --only drc --seed 22``, whose windows hold the
+       ``clk`` pin, passes every rule that sign-off judges. ``make drc-full``
+       runs the flow's deck over the whole die (runs/26).
+   * - E7
+     - The flow's deck drops every M1 to M3 tip-to-side and tip-to-tip marker
+       that touches an edge of the other length class, so it never reports
+       the gaps of the manual's Table 3.12.1, S.2 to S.5; and the kit's
+       technology LEF gives the router no end-of-line rule on M1, and on M2
+       and M3 one that keeps only edges under 25 nm 18 nm from a side. Run
+       25's layout, with the kit's LEF, has 11,949 such gaps: 10,301 on M1,
+       where the router's V1 pads land on cell pins, and 1,648 on M3, between
+       supply via pads and signal wires.
+     - serious
+     - An own deck (``signoff/rules/short_edges.drc``, run by sign-off under
+       ``decks.own``, tested by ``make short-edges-test``) measures the gaps
+       by each edge's length class; the flow reads a technology LEF with one
+       end-of-line rule on each of M1 to M3 (``flow/tech_lef.py``: 25 nm from
+       an edge under 37 nm, 31 nm tip to tip).
+     - Run 26: 3,648 gaps remain, all on M1 at V1 pads on cell pins (M1.S.2
+       3,206, M1.S.4 123, M1.S.5 319), listed in ``signoff/pending``; M3 has
+       none. Open: the router does not see the pin edge that a pad splits.

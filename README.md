@@ -8,7 +8,7 @@ parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
 with 18 SRAM macros and 38,515 standard cells at synthesis (release 1.3).
 
-![Final layout of release 1.3, run 24](runs/24-final-layout.png)
+![Final layout of release 1.3, run 26](runs/26-final-layout.png)
 
 ## Release 1.3
 
@@ -53,46 +53,76 @@ eco`, up to four attempts; design review E4, runs/22). The scan stage keeps
 the clock divider's flop off the chain ends and buffers every `scan_in`
 port (design review E5).
 
-Run 24 built commit cd73284 and signed it off: `SIGNOFF PASS
-wenc_first_beat: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record` (runs/24-release-1-3.rst). It ran in a development
-checkout whose build folder held run 23's synthesis and floorplan, made from
-a clean checkout of b456e03 with the same inputs to those stages; make
-redid placement onward by their content stamps. A single clean-checkout
-`make signoff` of cd73284 or later has not been run. `final.def` md5
-36a1c7078d7dcc06a2236754e500589b, `final.v` md5
-6973ca57bb6ce8b8c999b24bdfacfd9b.
+Run 24's sign-off did not show two kinds of layout fault. The `clk` and
+`rst_n` pins were drawn 0.048 um wide on M5, an even multiple of the layer's
+minimum width, which the ASAP7 Design Rule Manual forbids (Table 3.14.1,
+W.3); sign-off runs the flow's deck on a sample of a large die's windows,
+and run 24's sample missed them. Both pins are now one track wide (design
+review E6, run 25). The flow's deck also drops every M1 to M3 tip-to-side
+and tip-to-tip marker (Table 3.12.1, S.2 to S.5), and the kit's technology
+LEF gives the router no such rule on M1 and a weaker one on M2 and M3: run
+25's layout had 11,949 of those gaps. An own deck,
+`signoff/rules/short_edges.drc`, now measures them and sign-off runs it
+(`decks.own`), and the flow routes with a technology LEF that adds the
+manual's end-of-line spacing on M1 to M3 (`flow/tech_lef.py`; design review
+E7). 3,648 gaps remain, all on M1 where a V1 pad lands on a cell pin, and
+they stand in `signoff/pending`.
 
-| figure (signoff, run 24) | release 1.3 | release 1.2 (run 19) |
-|---|---|---|
-| setup at SS, TT, FF (func) | +28.3, +166.0, +229.6 ps | +20.4, +197.1, +250.4 ps |
-| hold at SS, TT, FF (func) | +14.5, +8.1, +0.7 ps | +28.2, +21.5, +11.8 ps |
-| hold at FF in shift | +0.7 ps | +12.1 ps |
-| standard-cell area, utilization | 5,669.3 um2, 51.4% | 5,551.0 um2 |
-| power at the workload (estimate) | 57.32 mW | 57.01 mW |
-| IR drop, VDD and VSS (estimate) | 0.88%, 1.04% | |
-| port skew at SS, clk_core and clk_ctrl | 27.2, 8.7 ps | |
-| wire | 289,415 um | 289,450 um |
+Run 26 built that flow (commit e51bba2) and ran `make signoff` at commit
+dc32b4d: `SIGNOFF OPEN wenc_first_beat (not signed off): 27 passed; open:
+drc` (runs/26-end-of-line-lef.rst). Every check but `drc` passed, and `drc`
+failed only its three pending rows. Release 1.3 is therefore not signed off
+on this layout. Run 24 (commit cd73284, the kit's LEF and the wide pins) was
+`SIGNOFF PASS`, but its pins break M5.W.3, and run 25, the same flow with
+the narrower pins, has 11,949 gaps at short edges, so run 24 is not a layout
+to hand off. Run 26 ran in a development checkout whose build folder was
+seeded with run 25's synthesis; a single clean-checkout `make signoff` of
+dc32b4d or later has not been run. `final.def` md5
+f1e2b5708609818c49a2883ca7f4b46f, `final.v` md5
+ec5be94eb39991e54d758d7285990a55.
+
+| figure (signoff) | release 1.3, run 26 | release 1.3, run 24 | release 1.2 (run 19) |
+|---|---|---|---|
+| setup at SS, TT, FF (func) | +21.3, +164.6, +227.6 ps | +28.3, +166.0, +229.6 ps | +20.4, +197.1, +250.4 ps |
+| hold at SS, TT, FF (func) | +27.1, +15.4, +5.8 ps | +14.5, +8.1, +0.7 ps | +28.2, +21.5, +11.8 ps |
+| hold at FF in shift | +7.2 ps | +0.7 ps | +12.1 ps |
+| standard-cell area, utilization | 5,669.3 um2, 51.4% | 5,669.3 um2, 51.4% | 5,551.0 um2 |
+| power at the workload (estimate) | 57.30 mW | 57.32 mW | 57.01 mW |
+| IR drop, VDD and VSS (estimate) | 0.88%, 1.04% | 0.88%, 1.04% | |
+| port skew at SS, clk_core and clk_ctrl | 30.2, 8.5 ps | 27.2, 8.7 ps | |
+| wire | 287,015 um | 289,415 um | 289,450 um |
+| M1 to M3 gaps at short edges (own deck) | 3,648 (M1 only) | not measured (run 25: 11,949) | not measured |
 
 The road to it: run 20 built the first layout and failed only `rtl`, which
 the binary state encoding mends (design review E3); run 21 stopped in ECO
 pass 2 with DRT-1231, which runs 22 and 23 show the retry mends (E4); run
 23, a clean checkout of b456e03, failed `clocks` and `electrical` on
-`scan_in[12]`, which the scan stage's fix mends (E5). Records in runs/20 to
-runs/24.
+`scan_in[12]`, which the scan stage's fix mends (E5); run 24 passed sign-off
+with the faults above; run 25 narrowed the pins and measured the gaps (E6,
+E7); run 26 routed with the end-of-line rules. Records in runs/20 to
+runs/26.
 
 What stays open in release 1.3:
 
-- Hold at FF is +0.7 ps, on a scan hop inside the block
-  (`u_interleaver.gearboxes[5].held[29]` to `u_parity_engine.generator[24]/SI`),
-  under the 4 to 6 ps by which flat top timing read a block's internal hold
-  worse; release 1.2's 12 ps hold recovery and margins are not carried to
-  the new layout, and the ECO passes mend only what is below 0 ps.
-- `make port-report` reads hold at FF in func at `scan_in[5]` as -3.8 ps
-  (to `u_parity_engine.generator[387]/SI`), where sign-off's worst hold is
-  +0.7 ps; the two sessions were not compared, so this stays open
-  (runs/24).
-- Setup at SS is +28.3 ps, with the hold cells of a fresh layout: 3,144,
+- 3,648 M1 gaps at short edges under the manual's spacing: M1.S.2 3,206 (18
+  to 23 nm, limit 25), M1.S.4 123 (25 nm, limit 31), M1.S.5 319 (20 nm,
+  limit 31), each where a V1 pad of the router lands on a cell pin and
+  overhangs it or splits one of its edges. The router's end-of-line rule
+  holds the pad's own edges, not the short piece of the pin's edge that the
+  pad leaves; no fix has been tried. They are on `signoff/pending`, so
+  sign-off is open.
+- Sign-off runs the flow's deck on 65 of the die's 322 windows. `make
+  drc-full` runs the deck's metal and via rules over the whole die; its
+  front-end rules (the kit's cells' own layers) did not end in 55 minutes on
+  this die and stay with the sampled windows.
+- Hold at FF is +5.8 ps, at `scan_in[8]`, at the low end of the 4 to 6 ps
+  by which flat top timing read a block's internal hold worse; release
+  1.2's 12 ps hold recovery and margins are not carried to this layout, and
+  the ECO passes mend only what is below 0 ps.
+- `make port-report` reads that same hold path as +1.5 ps where sign-off
+  reads +5.8 ps (run 24: -3.8 ps against sign-off's +0.7 ps worst); the two
+  sessions were not compared, so this stays open (runs/24, runs/26).
+- Setup at SS is +21.3 ps, with the hold cells of a fresh layout: 3,142,
   5.6% of the cell area.
 - No clean-checkout `make signoff` of the release commit yet.
 - The chains' order changed with the scan stage (the divider moved into
@@ -357,6 +387,7 @@ figure that rests on the typical-only SRAM views is an estimate.
 | SLVT share | 25% of cells | 2.4% of cells, 4.1% of area | `make cell-mix` | met |
 | routing | no marker | 0 markers, 289,339 um, 370,540 vias | signoff | met |
 | DRC, LVS | kit deck clean | DRC 3 of 3 (258 rules on 65 of 322 windows), LVS 7 of 7, 0 opens and 0 shorts | signoff | met (the macros have no layout in the kit) |
+| DRC, release 1.3 (run 26) | kit deck clean; the manual's spacing at short edges | flow deck: no judged rule broken on 65 of 322 windows; own short-edge deck over the whole die: 3,648 M1 gaps at V1 pads on cell pins (M1.S.2 3,206, M1.S.4 123, M1.S.5 319), none on M2 or M3 | signoff, runs/26 | not met: on `signoff/pending` |
 | power, static IR drop | 2% per rail | 57.08 mW at the workload (40.59 mW in the SRAM macros), static drop 0.76% VSS, 0.74% VDD (estimates: typical-only SRAM views) | signoff | met |
 
 ## Building and testing
@@ -370,9 +401,10 @@ the header CRC (`make prove-crc`), runs
 beside synthesis, runs the stop parts on release 1.2's input coder
 (`make sees-change`), takes the block through floorplan and placement, runs
 `signoff run --early` on the placed database and holds the placement to the
-frozen outline and to the floorplan and scan targets. With an empty HOME and
-an empty build folder it passed 14 of 14 steps in 1,204 s at commit 73521c1
-(the bench 426 s beside synthesis).
+frozen outline and to the floorplan and scan targets. It also holds the own
+short-edge deck to its test layout (`make short-edges-test`). With an empty
+HOME and an empty build folder it passed 15 of 15 steps in 701 s at commit
+dc32b4d (run 26).
 
 Other targets:
 
@@ -395,6 +427,8 @@ Other targets:
 | `make views` | the hand-off views: LEF, Liberty at SS, TT and FF (a session each, from an SDC without a driving cell, with the `clk_ctrl` ports related to `clk`), SPEF per corner, netlist, SDC per mode, GDS and the routed clock report |
 | `make port-report` | the worst slack at each group of ports on the final database: setup at SS in func, hold at FF in func and in shift, a session each |
 | `make signoff` | rebuilds what is out of date for release 1.3, then runs side by side the whole `signoff run signoff/wenc_first_beat.toml` and the project's own scripts on the final database (the CRC proof, the sees-change run, the extraction, four-state, idle gates, scan shift, cell mix, power ratio, the routed clock report, the port report and the views); it fails if any step fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make short-edges-test` | the own rule deck `signoff/rules/short_edges.drc` on a layout of 17 pairs of shapes, one gap under and one at each limit of Table 3.12.1's S.2 to S.5 and at the bounds of the edge-length classes; each rule must report exactly its pairs |
+| `make drc-full` | a report: the flow deck's metal and via rules (M1 to V9, in a run-time copy of the deck) and the short-edge deck over the whole final GDS, markers by rule, into `build/wenc/reports/drc_full.txt`; it fails only when a deck does not run |
 | `make fourstate`, `make idle-gates`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts; `idle-gates` also runs once on a copy of the RTL whose engine gate is held awake and once on a copy whose input gate is held awake, each of which must fail |
 
 Each stage is redone when the content of its inputs changes.
@@ -407,7 +441,10 @@ The targets of releases 1.1 and 1.2 (`make header-crc-*`, `make hold-recovery-*`
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
 Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout with its Python
-module (`PYTHON_EXE`) and Python 3.11. The kit's files are read where they
+module (`PYTHON_EXE`) and Python 3.11. Sign-off runs the project's own
+KLayout deck, `signoff/rules/short_edges.drc`, beside the flow's deck. The
+flow routes with a technology LEF that `flow/tech_lef.py` writes from the
+kit's into the build folder. The kit's files are read where they
 are installed and none is copied into the repository.
 
 ## Layout of the repository
@@ -423,6 +460,6 @@ are installed and none is copied into the repository.
 | `eco/header_crc/` | the header CRC's RTL, model and bench patches and its proof, part of release 1.3; release 1.1's ECO stage |
 | `eco/first_beat/` | release 1.3's RTL and bench patches, the script that makes the patched copy and the sees-change run |
 | `eco/hold_recovery/` | release 1.2: the hold-cell choice, its checks and the recovery stage |
-| `signoff/` | the sign-off configurations of releases 1.0 to 1.3, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of releases 1.0 to 1.3, the locked limits, the pending list and the own rule deck (`rules/`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
