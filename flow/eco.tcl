@@ -1,6 +1,12 @@
 # Timing ECO pass on the routed wenc, one corner and one mode
 
 source [file join [file dirname [info script]] settings.tcl]
+
+# The router lands V1 only inside a cell pin's M1 shape. A V1 pad (18 x 22 nm) that overhangs a
+# pin, or splits one of its edges, leaves a short M1 edge under the manual's 25 to 31 nm
+# (Table 3.12.1, S.2 to S.5), which the end-of-line rule does not see: run 26 had 3,648.
+# flow/route.tcl and flow/eco.tcl route with the same setting.
+set via_in_pin {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
 source $flow_dir/corners.tcl
 source $flow_dir/icg_views.tcl
 set_thread_count $thread_count
@@ -327,7 +333,7 @@ if {[llength $moved] == 0} {
   set route_log $reports/$pass.route.log
   utl::redirectFileBegin $route_log
   set failed [catch {
-    detailed_route -output_drc $reports/$pass.route_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $reports/$pass.route_drc.rpt {*}$via_in_pin -droute_end_iter 10 -verbose 1
   } message]
   utl::redirectFileEnd
   set file [open $route_log]

@@ -15,6 +15,12 @@ if {![grt::have_routes]} {
   error "route: $build_dir/5_1_grt.odb holds no global routes"
 }
 
+# The router lands V1 only inside a cell pin's M1 shape. A V1 pad (18 x 22 nm) that overhangs a
+# pin, or splits one of its edges, leaves a short M1 edge under the manual's 25 to 31 nm
+# (Table 3.12.1, S.2 to S.5), which the end-of-line rule does not see: run 26 had 3,648.
+# flow/route.tcl and flow/eco.tcl route with the same setting.
+set via_in_pin {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+
 # Route
 # The router stops after ten iterations. In run 09 it reached one marker in iteration 3, and
 # iterations 4 to 63 (25 minutes) changed nothing: that marker comes from the floorplan (two
@@ -22,7 +28,7 @@ if {![grt::have_routes]} {
 set reports $build_dir/reports
 set start [clock seconds]
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log \
-  -drc_report_iter_step 10 -droute_end_iter 10 -verbose 1
+  {*}$via_in_pin -drc_report_iter_step 10 -droute_end_iter 10 -verbose 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # Save the database at once, and before extraction, which drops the router's patches
