@@ -314,7 +314,12 @@ the run that found it.
        ``decks.own``, tested by ``make short-edges-test``) measures the gaps
        by each edge's length class; the flow reads a technology LEF with one
        end-of-line rule on each of M1 to M3 (``flow/tech_lef.py``: 25 nm from
-       an edge under 37 nm, 31 nm tip to tip).
-     - Run 26: 3,648 gaps remain, all on M1 at V1 pads on cell pins (M1.S.2
-       3,206, M1.S.4 123, M1.S.5 319), listed in ``signoff/pending``; M3 has
-       none. Open: the router does not see the pin edge that a pad splits.
+       an edge under 37 nm, 31 nm tip to tip), and the detailed router lands
+       V1 only inside a cell pin's M1 shape (``-via_in_pin_bottom_layer M1
+       -via_in_pin_top_layer M1``).
+     - Run 26, with the LEF alone: 3,648 gaps, all on M1 at V1 pads that
+       overhang a cell pin or split one of its edges; none on M2 or M3. Run
+       27, with V1 inside the pins: 20 gaps of 18 and 19 nm (M1.S.2), in
+       OR5x1, AND4x1, AND5x1 and ICGx1 cells, where the pin's LEF shape
+       reaches past its layout and the pad, inside the LEF shape, splits the
+       pin's edge; listed in ``signoff/pending``.

@@ -25,14 +25,14 @@ Release 1.3
 Release 1.3 completes a first beat that ``s_axis`` took even if ``ENABLE``
 falls before its codeword starts (specification, ``ENABLE``). It is a new
 layout from the sources, on release 1.0's floorplan and pin places. The
-current layout is run 26's (commit dc32b4d): setup at SS +21.3 ps, hold at
-FF +5.8 ps in func (at ``scan_in[8]``) and +7.2 ps in shift, port skew at SS
-30.2 ps (``clk_core``) and 8.5 ps (``clk_ctrl``), 57.30 mW at the workload
-(estimate). Sign-off is open on the gaps at M1 short edges listed below, so
+current layout is run 27's (commit bb420a5): setup at SS +20.8 ps, hold at
+FF +8.5 ps in func (at ``scan_in[8]``) and +8.6 ps in shift, port skew at SS
+29.4 ps (``clk_core``) and 8.9 ps (``clk_ctrl``), 57.32 mW at the workload
+(estimate). Sign-off is open on 20 gaps at M1 short edges, listed below, so
 the layout is not signed off. Every cell, wire and view is new: take all of
 ``build/wenc/views/`` again and time the top's ports with them. The figures
 and tables of the sections below are those of the runs they name, not of
-release 1.3; the views of run 26 were not read back as run 14's were.
+release 1.3; the views of run 27 were not read back as run 14's were.
 
 For the top, four things matter.
 
@@ -41,13 +41,14 @@ For the top, four things matter.
   even multiple of the minimum width (run 25; design review E6). Route to
   them with a minimum-width M5 wire.
 - The block is routed with a technology LEF that adds the design rule
-  manual's end-of-line spacing on M1 to M3 (``flow/tech_lef.py``); route the
-  top with the same rules, or the top's wires near the block's edge can
-  break them. 3,648 M1 gaps at V1 pads on cell pins remain inside the block
-  (design review E7).
-- The block's internal hold at FF is +5.8 ps, at the low end of the 4 to 6
-  ps by which flat timing at a top can read a block's hold worse, so time
-  the block flat at the top before taping out.
+  manual's end-of-line spacing on M1 to M3 (``flow/tech_lef.py``), and with
+  V1 only inside cell pins; route the top with the same rules, or the top's
+  wires near the block's edge can break them. 20 M1 gaps of 18 and 19 nm at
+  V1 pads remain inside the block (design review E7).
+- The block's hold at FF is +8.5 ps at ``scan_in[8]`` and +8.6 ps inside it
+  in shift, a few ps above the 4 to 6 ps by which flat timing at a top can
+  read a block's hold worse; time the block flat at the top before taping
+  out.
 - The scan chains were stitched again in release 1.3: every ``scan_in`` port
   has a buffer, and the clock divider's flop sits inside chain 12 rather
   than at its head, so test patterns must be generated from release 1.3's

@@ -2,12 +2,13 @@
 own short-edge deck.
 
 Sign-off runs the flow's deck on a sample of 10 um windows of a large die; this runs the deck's
-M2 to M9 and V1 to V9 sections, and signoff/rules/short_edges.drc, on the whole final GDS and
+M2 to M9 and V2 to V9 sections, and signoff/rules/short_edges.drc, on the whole final GDS and
 writes the markers of each rule to REPORT (a report, not a verdict: the deck has rules that
 the kit's cells and stock blocks break). The deck's front-end sections (WELL to V0), which hold
-the kit's cells' own layers, and its M1 section are left out: on this die the GATE rules ran
-for over 50 minutes and the M1 rules over 35 minutes without ending. They stay with sign-off's
-windows; the short-edge deck covers M1's tip spacing. The trimmed deck is a run-time copy in
+the kit's cells' own layers, and its M1 and V1 sections are left out: on this die the GATE
+rules ran for over 50 minutes, the M1 rules over 35 minutes and V1's enclosure by M1 over 12
+minutes without ending. They stay with sign-off's windows; the short-edge deck covers M1's tip
+spacing. The trimmed deck is a run-time copy in
 the report's folder. Exit 1 when a deck does not run or writes no report that can be read.
     python3 flow/drc_full.py GDS TOP REPORT
 """
@@ -46,22 +47,29 @@ def run(deck, arguments, report, log):
 
 
 def metal_deck(folder):
-    """A run-time copy of the flow's deck without its front-end sections (WELL to V0) and M1."""
+    """A run-time copy of the flow's deck without its front-end sections (WELL to V0), M1 and V1."""
     with open(FLOW_DECK) as handle:
         lines = handle.read().split("\n")
+    headers = [index for index, line in enumerate(lines) if line.startswith("###   ") or line.startswith("### ")]
 
     def section(title):
-        found = [index for index, line in enumerate(lines) if line.strip() == title]
+        found = [index for index in headers if lines[index].strip() == title]
         if len(found) != 1:
             sys.exit(f"drc-full: {FLOW_DECK} has not one section '{title}'")
-        return found[0]
+        start = found[0]
+        later = [index for index in headers if index > start]
+        if not later:
+            sys.exit(f"drc-full: no section follows '{title}' in {FLOW_DECK}")
+        return start, later[0]
 
-    well, m1, m2 = section("###   WELL"), section("###   M1"), section("###   M2")
-    if not well < m1 < m2:
-        sys.exit(f"drc-full: the sections of {FLOW_DECK} are not in the order WELL, M1, M2")
+    well = section("###   WELL")[0]
+    (m1_start, m1_end), (v1_start, v1_end) = section("###   M1"), section("###   V1")
+    if not well < m1_start < m1_end <= v1_start:
+        sys.exit(f"drc-full: the sections of {FLOW_DECK} are not in the order WELL, M1, V1")
+    kept = lines[:well] + lines[m1_end:v1_start] + lines[v1_end:]
     path = os.path.join(folder, "drc_full_metal.lydrc")
     with open(path, "w") as handle:
-        handle.write("\n".join(lines[:well] + lines[m2:]))
+        handle.write("\n".join(kept))
     return path
 
 
@@ -73,7 +81,7 @@ def main():
     if not os.path.isfile(gds):
         sys.exit(f"drc-full: no GDS at {gds}")
     decks = [
-        ("flow deck, M2 to V9", run(metal_deck(folder), ["-rd", f"in_gds={gds}", "-rd", f"report_file={folder}/drc_full_flow.lyrdb"],
+        ("flow deck, M2 to M9, V2 to V9", run(metal_deck(folder), ["-rd", f"in_gds={gds}", "-rd", f"report_file={folder}/drc_full_flow.lyrdb"],
                           f"{folder}/drc_full_flow.lyrdb", f"{folder}/drc_full_flow.log")),
         ("short-edge deck", run(OWN_DECK, ["-rd", f"input={gds}", "-rd", f"top_cell={top}", "-rd",
                                            f"report={folder}/drc_full_short_edges.lyrdb"],

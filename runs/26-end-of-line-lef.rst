@@ -37,7 +37,7 @@ Verdict, from ``build/wenc/logs/signoff.log``::
 ``drc`` passed 4 of its 7 items: the flow's deck (258 rules on 65 of 322
 windows, no rule that sign-off judges broken; 33,502 markers in 17 rules that
 stock blocks break), the GDS against the database, and the short-edge deck's
-run. Its three failed items are on ``signoff/pending``::
+run. Its three failed items were on ``signoff/pending`` at dc32b4d::
 
     fail own/short_edges/M1.S.2: 3206 of 'M1.S.2: tip to side, one edge <= 36 nm and the other > 36 nm: 25 nm'
     fail own/short_edges/M1.S.4: 85 of 'M1.S.4: tip to tip, both edges < 24 nm: 31 nm'

@@ -21,18 +21,18 @@ wenc_first_beat,bench_idle_end_ns,16527.2
 wenc_first_beat,bench_idle_start_ns,12891.2
 wenc_first_beat,bench_workload_end_ns,17547.8
 wenc_first_beat,bench_workload_start_ns,11032.1
-wenc_first_beat,cell_area_um2,5669.33
+wenc_first_beat,cell_area_um2,5669.43
 wenc_first_beat,core_area_um2,29042.4
 wenc_first_beat,die_area_um2,30576.5
 wenc_first_beat,excepted_endpoints,0
 wenc_first_beat,exceptions,4
-wenc_first_beat,hold_slack_ns,0.005777
+wenc_first_beat,hold_slack_ns,0.008542
 wenc_first_beat,period_ns,0.909
-wenc_first_beat,power_mw,57.3034
-wenc_first_beat,setup_slack_ns,0.021276
+wenc_first_beat,power_mw,57.3216
+wenc_first_beat,setup_slack_ns,0.020757
 wenc_first_beat,synth_cells,38515
 wenc_first_beat,timed_endpoints,21008
-wenc_first_beat,wire_length_um,287015
+wenc_first_beat,wire_length_um,287552
 wenc_header_crc,bench_cycles_per_codeword,896
 wenc_header_crc,bench_idle_end_ns,16527.2
 wenc_header_crc,bench_idle_start_ns,12891.2

@@ -8,7 +8,7 @@ parity at rate 16/17, and interleaves frames of eight codewords over the 32
 tracks of the write head. It is one flat block, `wenc`, in ASAP7 at 1.1 GHz,
 with 18 SRAM macros and 38,515 standard cells at synthesis (release 1.3).
 
-![Final layout of release 1.3, run 26](runs/26-final-layout.png)
+![Final layout of release 1.3, run 27](runs/27-final-layout.png)
 
 ## Release 1.3
 
@@ -63,35 +63,37 @@ and tip-to-tip marker (Table 3.12.1, S.2 to S.5), and the kit's technology
 LEF gives the router no such rule on M1 and a weaker one on M2 and M3: run
 25's layout had 11,949 of those gaps. An own deck,
 `signoff/rules/short_edges.drc`, now measures them and sign-off runs it
-(`decks.own`), and the flow routes with a technology LEF that adds the
-manual's end-of-line spacing on M1 to M3 (`flow/tech_lef.py`; design review
-E7). 3,648 gaps remain, all on M1 where a V1 pad lands on a cell pin, and
-they stand in `signoff/pending`.
+(`decks.own`). The flow routes with a technology LEF that adds the manual's
+end-of-line spacing on M1 to M3 (`flow/tech_lef.py`, run 26: 3,648 gaps
+left, all at V1 pads on cell pins) and lands V1 only inside a cell pin's M1
+shape (run 27: 20 left; design review E7). The 20 stand in
+`signoff/pending`.
 
-Run 26 built that flow (commit e51bba2) and ran `make signoff` at commit
-dc32b4d: `SIGNOFF OPEN wenc_first_beat (not signed off): 27 passed; open:
-drc` (runs/26-end-of-line-lef.rst). Every check but `drc` passed, and `drc`
-failed only its three pending rows. Release 1.3 is therefore not signed off
-on this layout. Run 24 (commit cd73284, the kit's LEF and the wide pins) was
-`SIGNOFF PASS`, but its pins break M5.W.3, and run 25, the same flow with
-the narrower pins, has 11,949 gaps at short edges, so run 24 is not a layout
-to hand off. Run 26 ran in a development checkout whose build folder was
-seeded with run 25's synthesis; a single clean-checkout `make signoff` of
-dc32b4d or later has not been run. `final.def` md5
-f1e2b5708609818c49a2883ca7f4b46f, `final.v` md5
-ec5be94eb39991e54d758d7285990a55.
+Run 27 built that flow (commit 6bb8d3b) and ran `make signoff` at commit
+bb420a5: `SIGNOFF OPEN wenc_first_beat (not signed off): 27 passed; open:
+drc` (runs/27-via-in-pin.rst). Every check but `drc` passed, and `drc`
+failed only its pending row: 20 M1 gaps of 18 and 19 nm where 25 nm is the
+rule. Release 1.3 is therefore not signed off on this layout. Run 24
+(commit cd73284, the kit's LEF and the wide pins) was `SIGNOFF PASS`, but
+its pins break M5.W.3, and run 25, the same flow with the narrower pins,
+has 11,949 gaps at short edges, so run 24 is not a layout to hand off. Run
+27 ran in a development checkout whose build folder was a copy of run 26's
+(itself seeded with run 25's synthesis), and make redid detailed routing
+onward; a single clean-checkout `make signoff` of bb420a5 or later has not
+been run. `final.def` md5 3d7e30cf5d4d5cba74ffaaafc59cec73, `final.v` md5
+a616af4258ae83c11126327024f50992.
 
-| figure (signoff) | release 1.3, run 26 | release 1.3, run 24 | release 1.2 (run 19) |
-|---|---|---|---|
-| setup at SS, TT, FF (func) | +21.3, +164.6, +227.6 ps | +28.3, +166.0, +229.6 ps | +20.4, +197.1, +250.4 ps |
-| hold at SS, TT, FF (func) | +27.1, +15.4, +5.8 ps | +14.5, +8.1, +0.7 ps | +28.2, +21.5, +11.8 ps |
-| hold at FF in shift | +7.2 ps | +0.7 ps | +12.1 ps |
-| standard-cell area, utilization | 5,669.3 um2, 51.4% | 5,669.3 um2, 51.4% | 5,551.0 um2 |
-| power at the workload (estimate) | 57.30 mW | 57.32 mW | 57.01 mW |
-| IR drop, VDD and VSS (estimate) | 0.88%, 1.04% | 0.88%, 1.04% | |
-| port skew at SS, clk_core and clk_ctrl | 30.2, 8.5 ps | 27.2, 8.7 ps | |
-| wire | 287,015 um | 289,415 um | 289,450 um |
-| M1 to M3 gaps at short edges (own deck) | 3,648 (M1 only) | not measured (run 25: 11,949) | not measured |
+| figure (signoff) | release 1.3, run 27 | run 26 | run 24 | release 1.2 (run 19) |
+|---|---|---|---|---|
+| setup at SS, TT, FF (func) | +20.8, +166.0, +226.9 ps | +21.3, +164.6, +227.6 ps | +28.3, +166.0, +229.6 ps | +20.4, +197.1, +250.4 ps |
+| hold at SS, TT, FF (func) | +29.0, +17.1, +8.5 ps | +27.1, +15.4, +5.8 ps | +14.5, +8.1, +0.7 ps | +28.2, +21.5, +11.8 ps |
+| hold at FF in shift | +8.6 ps | +7.2 ps | +0.7 ps | +12.1 ps |
+| standard-cell area, utilization | 5,669.4 um2, 51.4% | 5,669.3 um2, 51.4% | 5,669.3 um2, 51.4% | 5,551.0 um2 |
+| power at the workload (estimate) | 57.32 mW | 57.30 mW | 57.32 mW | 57.01 mW |
+| IR drop, VDD and VSS (estimate) | 0.89%, 1.05% | 0.88%, 1.04% | 0.88%, 1.04% | |
+| port skew at SS, clk_core and clk_ctrl | 29.4, 8.9 ps | 30.2, 8.5 ps | 27.2, 8.7 ps | |
+| wire | 287,552 um | 287,015 um | 289,415 um | 289,450 um |
+| M1 to M3 gaps at short edges (own deck) | 20 (M1.S.2) | 3,648 (M1) | not measured (run 25: 11,949) | not measured |
 
 The road to it: run 20 built the first layout and failed only `rtl`, which
 the binary state encoding mends (design review E3); run 21 stopped in ECO
@@ -99,31 +101,32 @@ pass 2 with DRT-1231, which runs 22 and 23 show the retry mends (E4); run
 23, a clean checkout of b456e03, failed `clocks` and `electrical` on
 `scan_in[12]`, which the scan stage's fix mends (E5); run 24 passed sign-off
 with the faults above; run 25 narrowed the pins and measured the gaps (E6,
-E7); run 26 routed with the end-of-line rules. Records in runs/20 to
-runs/26.
+E7); run 26 routed with the end-of-line rules and run 27 with V1 inside
+the pins. Records in runs/20 to runs/27.
 
 What stays open in release 1.3:
 
-- 3,648 M1 gaps at short edges under the manual's spacing: M1.S.2 3,206 (18
-  to 23 nm, limit 25), M1.S.4 123 (25 nm, limit 31), M1.S.5 319 (20 nm,
-  limit 31), each where a V1 pad of the router lands on a cell pin and
-  overhangs it or splits one of its edges. The router's end-of-line rule
-  holds the pad's own edges, not the short piece of the pin's edge that the
-  pad leaves; no fix has been tried. They are on `signoff/pending`, so
-  sign-off is open.
+- 20 M1 gaps of 18 and 19 nm where the manual asks 25 nm (M1.S.2), in
+  OR5x1, AND4x1, AND5x1 and ICGx1 cells: the router lands V1 inside the
+  pin's LEF shape, which there reaches past the pin's layout, and the pad
+  splits one of the pin's edges. They are on `signoff/pending`, so sign-off
+  is open. Keeping those four masters out of synthesis was not tried; the
+  clock gates need ICGx1.
 - Sign-off runs the flow's deck on 65 of the die's 322 windows. `make
   drc-full` runs the deck's metal and via rules over the whole die; its
   front-end rules (the kit's cells' own layers) did not end in 55 minutes on
   this die and stay with the sampled windows.
-- Hold at FF is +5.8 ps, at `scan_in[8]`, at the low end of the 4 to 6 ps
-  by which flat top timing read a block's internal hold worse; release
+- Hold at FF is +8.5 ps in func, at `scan_in[8]`, and +8.6 ps in shift,
+  inside the block; that is above the 4 to 6 ps by which flat top timing
+  read a block's internal hold worse, but by chance of this layout: release
   1.2's 12 ps hold recovery and margins are not carried to this layout, and
   the ECO passes mend only what is below 0 ps.
-- `make port-report` reads that same hold path as +1.5 ps where sign-off
-  reads +5.8 ps (run 24: -3.8 ps against sign-off's +0.7 ps worst); the two
-  sessions were not compared, so this stays open (runs/24, runs/26).
-- Setup at SS is +21.3 ps, with the hold cells of a fresh layout: 3,142,
-  5.6% of the cell area.
+- `make port-report` read run 26's worst hold path (`scan_in[8]`) as +1.5
+  ps where sign-off read +5.8 ps (run 24: -3.8 ps against sign-off's +0.7
+  ps worst); the two sessions were not compared, so this stays open
+  (runs/24, runs/26, runs/27).
+- Setup at SS is +20.8 ps, with the hold cells of a fresh layout, 5.6% of
+  the cell area.
 - No clean-checkout `make signoff` of the release commit yet.
 - The chains' order changed with the scan stage (the divider moved into
   chain 12's middle, every `scan_in` buffered), so test patterns of earlier
@@ -387,7 +390,7 @@ figure that rests on the typical-only SRAM views is an estimate.
 | SLVT share | 25% of cells | 2.4% of cells, 4.1% of area | `make cell-mix` | met |
 | routing | no marker | 0 markers, 289,339 um, 370,540 vias | signoff | met |
 | DRC, LVS | kit deck clean | DRC 3 of 3 (258 rules on 65 of 322 windows), LVS 7 of 7, 0 opens and 0 shorts | signoff | met (the macros have no layout in the kit) |
-| DRC, release 1.3 (run 26) | kit deck clean; the manual's spacing at short edges | flow deck: no judged rule broken on 65 of 322 windows; own short-edge deck over the whole die: 3,648 M1 gaps at V1 pads on cell pins (M1.S.2 3,206, M1.S.4 123, M1.S.5 319), none on M2 or M3 | signoff, runs/26 | not met: on `signoff/pending` |
+| DRC, release 1.3 (run 27) | kit deck clean; the manual's spacing at short edges | flow deck: no judged rule broken on 65 of 322 windows; own short-edge deck over the whole die: 20 M1 gaps of 18 and 19 nm (M1.S.2, limit 25 nm) at V1 pads in four cell masters, none on M2 or M3 | signoff, runs/27 | not met: on `signoff/pending` |
 | power, static IR drop | 2% per rail | 57.08 mW at the workload (40.59 mW in the SRAM macros), static drop 0.76% VSS, 0.74% VDD (estimates: typical-only SRAM views) | signoff | met |
 
 ## Building and testing
@@ -404,7 +407,8 @@ beside synthesis, runs the stop parts on release 1.2's input coder
 frozen outline and to the floorplan and scan targets. It also holds the own
 short-edge deck to its test layout (`make short-edges-test`). With an empty
 HOME and an empty build folder it passed 15 of 15 steps in 701 s at commit
-dc32b4d (run 26).
+dc32b4d (beside run 26); it was not run again at the later commits, whose
+changes lie in routing and documents.
 
 Other targets:
 
@@ -444,7 +448,7 @@ Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout with its Python
 module (`PYTHON_EXE`) and Python 3.11. Sign-off runs the project's own
 KLayout deck, `signoff/rules/short_edges.drc`, beside the flow's deck. The
 flow routes with a technology LEF that `flow/tech_lef.py` writes from the
-kit's into the build folder. The kit's files are read where they
+kit's into the build folder, with V1 only inside cell pins. The kit's files are read where they
 are installed and none is copied into the repository.
 
 ## Layout of the repository
