@@ -298,8 +298,10 @@ the run that found it.
      - Both pins are one track wide, 0.024 um, as the router's wire on them
        (commit 2017f13).
      - Run 25: ``signoff run --only drc --seed 22``, whose windows hold the
-       ``clk`` pin, passes every rule that sign-off judges. ``make drc-full``
-       runs the flow's deck over the whole die (runs/26).
+       ``clk`` pin, passes every rule that sign-off judges. Run 27: ``make
+       drc-full`` runs the deck's M2 to M9 and V2 to V9 rules over the whole
+       die and finds no M5.W.3 marker; on a test layout with a 0.048 um M5
+       shape it reports M5.W.3.
    * - E7
      - The flow's deck drops every M1 to M3 tip-to-side and tip-to-tip marker
        that touches an edge of the other length class, so it never reports

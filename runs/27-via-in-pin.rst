@@ -88,3 +88,15 @@ clock-pin slew at TT 34.9 ps (clk_core); 3,143 hold cells, 317.8 um2, 5.6%.
 The port report reads hold at FF in func at ``scan_in`` as +2.2 ps, on the
 same path where sign-off reads +8.5 ps, and at ``m_axis_tready`` +5.5 ps;
 the two sessions were not compared (runs/24, runs/26).
+
+``make drc-full`` on this GDS (commit b0714f1's script, 488 s, 1.8 GB): the
+flow deck's M2 to M9 and V2 to V9 sections, 132 rules over the whole die,
+have markers in nine rules: M4.S.3 34, M4.S.4 24, M4.S.5 748, M5.S.5 148,
+V2.M3.AUX.2 1, V4.M5.AUX.2 2, V5.M6.AUX.2 3, V6.M7.AUX.2 28 and V7.M8.AUX.2
+147 (hierarchical counts: a marker in a via cell counts once for each of
+its cell variants). Each of the nine also has markers in sign-off's 65
+windows (``drc/violations.txt`` of this run), where sign-off sets them aside
+as rules that stock blocks break. No other rule has a marker, M5.W.3
+included. The short-edge deck over the whole die gives the same 20 M1.S.2
+gaps as sign-off. The deck's M1 and V1 sections and its front-end rules
+were not run over the whole die.

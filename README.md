@@ -113,9 +113,11 @@ What stays open in release 1.3:
   is open. Keeping those four masters out of synthesis was not tried; the
   clock gates need ICGx1.
 - Sign-off runs the flow's deck on 65 of the die's 322 windows. `make
-  drc-full` runs the deck's metal and via rules over the whole die; its
-  front-end rules (the kit's cells' own layers) did not end in 55 minutes on
-  this die and stay with the sampled windows.
+  drc-full` runs the deck's M2 to M9 and V2 to V9 rules over the whole die;
+  its front-end rules (the kit's cells' own layers), its M1 rules and V1's
+  enclosure by M1 did not end in 55, 35 and 12 minutes on this die and stay
+  with the sampled windows (the own deck covers M1's tip spacing over the
+  whole die).
 - Hold at FF is +8.5 ps in func, at `scan_in[8]`, and +8.6 ps in shift,
   inside the block; that is above the 4 to 6 ps by which flat top timing
   read a block's internal hold worse, but by chance of this layout: release
@@ -432,7 +434,7 @@ Other targets:
 | `make port-report` | the worst slack at each group of ports on the final database: setup at SS in func, hold at FF in func and in shift, a session each |
 | `make signoff` | rebuilds what is out of date for release 1.3, then runs side by side the whole `signoff run signoff/wenc_first_beat.toml` and the project's own scripts on the final database (the CRC proof, the sees-change run, the extraction, four-state, idle gates, scan shift, cell mix, power ratio, the routed clock report, the port report and the views); it fails if any step fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make short-edges-test` | the own rule deck `signoff/rules/short_edges.drc` on a layout of 17 pairs of shapes, one gap under and one at each limit of Table 3.12.1's S.2 to S.5 and at the bounds of the edge-length classes; each rule must report exactly its pairs |
-| `make drc-full` | a report: the flow deck's metal and via rules (M1 to V9, in a run-time copy of the deck) and the short-edge deck over the whole final GDS, markers by rule, into `build/wenc/reports/drc_full.txt`; it fails only when a deck does not run |
+| `make drc-full` | a report: the flow deck's M2 to M9 and V2 to V9 rules (in a run-time copy of the deck) and the short-edge deck over the whole final GDS, markers by rule, into `build/wenc/reports/drc_full.txt`; it fails only when a deck does not run |
 | `make fourstate`, `make idle-gates`, `make scan-shift`, `make cell-mix`, `make power-ratio`, `make clock-report-final` | the project's own sign-off scripts; `idle-gates` also runs once on a copy of the RTL whose engine gate is held awake and once on a copy whose input gate is held awake, each of which must fail |
 
 Each stage is redone when the content of its inputs changes.
