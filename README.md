@@ -408,9 +408,8 @@ beside synthesis, runs the stop parts on release 1.2's input coder
 `signoff run --early` on the placed database and holds the placement to the
 frozen outline and to the floorplan and scan targets. It also holds the own
 short-edge deck to its test layout (`make short-edges-test`). With an empty
-HOME and an empty build folder it passed 15 of 15 steps in 701 s at commit
-dc32b4d (beside run 26); it was not run again at the later commits, whose
-changes lie in routing and documents.
+HOME and an empty build folder it passed 15 of 15 steps in 556 s at commit
+b0714f1 (after run 27), and in 701 s at dc32b4d (beside run 26).
 
 Other targets:
 
