@@ -62,5 +62,8 @@ no marker; the platform's gcd example, routed with the stock flow, has 121
 (M1 113 at V1 pads, M3 8 at supply via pads).
 
 ``make drc-full`` as first written ran the whole flow deck over the whole
-die; it was stopped after 55 minutes in the deck's GATE section, and the
-target now runs the metal and via sections only (runs/26).
+die; it was stopped after 55 minutes in the deck's GATE section. A second
+form without the front-end sections ran over 35 minutes in the M1 rules and
+a third over 12 minutes in V1's enclosure by M1 (both on run 26's GDS)
+before they were stopped; the target now runs the M2 to M9 and V2 to V9
+sections (runs/27).
