@@ -65,5 +65,6 @@ no marker; the platform's gcd example, routed with the stock flow, has 121
 die; it was stopped after 55 minutes in the deck's GATE section. A second
 form without the front-end sections ran over 35 minutes in the M1 rules and
 a third over 12 minutes in V1's enclosure by M1 (both on run 26's GDS)
-before they were stopped; the target now runs the M2 to M9 and V2 to V9
+before they were stopped, as was a flat form in 25 um tiles whose M1 steps
+took about 100 s each; the target now runs the M2 to M9 and V2 to V9
 sections (runs/27).
