@@ -25,7 +25,8 @@ Release 1.3
 Release 1.3 completes a first beat that ``s_axis`` took even if ``ENABLE``
 falls before its codeword starts (specification, ``ENABLE``). It is a new
 layout from the sources, on release 1.0's floorplan and pin places. The
-current layout is run 27's (commit bb420a5): setup at SS +20.8 ps, hold at
+current layout is run 27's (commit bb420a5; rebuilt equal from a clean
+checkout in run 28): setup at SS +20.8 ps, hold at
 FF +8.5 ps in func (at ``scan_in[8]``) and +8.6 ps in shift, port skew at SS
 29.4 ps (``clk_core``) and 8.9 ps (``clk_ctrl``), 57.32 mW at the workload
 (estimate). Sign-off is open on 20 gaps at M1 short edges, listed below, so

@@ -6,7 +6,7 @@ diagnosis. WNS and TNS are setup at SS under the func SDC; hold is in func at th
 corner named. Run 05 is at placement estimates and run 06 at global-route
 estimates, on a scratch clock tree of the previous netlist. Run 08 stopped in
 detailed routing (global-route figures); the figures of runs 09 to 12 and 14 to 18 are
-signoff's, hold in shift; run 19's hold is func at FF (shift +12.1 ps); run 20's is the same path in func and shift; run 21 stopped in its ECO stage (setup from the route stage's estimate); run 22 is one ECO pass on run 21's database (its own extraction); runs 23, 24, 26 and 27 are signoff's, hold func and shift at FF; run 25's are its ECO passes' (its sign-off ran drc only). Run 13 starts from run 12's placement with the flow
+signoff's, hold in shift; run 19's hold is func at FF (shift +12.1 ps); run 20's is the same path in func and shift; run 21 stopped in its ECO stage (setup from the route stage's estimate); run 22 is one ECO pass on run 21's database (its own extraction); runs 23, 24 and 26 to 28 are signoff's, hold func and shift at FF; run 25's are its ECO passes' (its sign-off ran drc only). Run 13 starts from run 12's placement with the flow
 changes it records, and gives global-route estimates with both corners in one
 session.
 
@@ -40,8 +40,9 @@ run   stage reached        WNS (ps)  TNS    hold (ps)    overflow  DRC    cell u
 25    pins, short edges    +28.3     0      +0.7 FF      0         fail   n/a        25-pins-and-short-edges
 26    end-of-line LEF      +21.3     0      +5.8 FF      0         open   5,669      26-end-of-line-lef
 27    V1 inside pins       +20.8     0      +8.5 FF      0         open   5,669      27-via-in-pin
+28    clean checkout       +20.8     0      +8.5 FF      0         open   5,669      28-clean-checkout
 ====  ===================  ========  =====  ===========  ========  =====  =========  ========================
 
 Cell area is standard cells after the stage, macros (9,113 um2) aside.
-The DRC of runs 25 to 27 includes the own short-edge deck: 11,949, 3,648 and
-20 gaps; those of runs 26 and 27 were on the pending list.
+The DRC of runs 25 to 28 includes the own short-edge deck: 11,949, 3,648 and
+20 gaps; those of runs 26 to 28 were on the pending list (run 28: the same 20).

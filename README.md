@@ -73,14 +73,16 @@ Run 27 built that flow (commit 6bb8d3b) and ran `make signoff` at commit
 bb420a5: `SIGNOFF OPEN wenc_first_beat (not signed off): 27 passed; open:
 drc` (runs/27-via-in-pin.rst). Every check but `drc` passed, and `drc`
 failed only its pending row: 20 M1 gaps of 18 and 19 nm where 25 nm is the
-rule. Release 1.3 is therefore not signed off on this layout. Run 24
-(commit cd73284, the kit's LEF and the wide pins) was `SIGNOFF PASS`, but
-its pins break M5.W.3, and run 25, the same flow with the narrower pins,
-has 11,949 gaps at short edges, so run 24 is not a layout to hand off. Run
-27 ran in a development checkout whose build folder was a copy of run 26's
-(itself seeded with run 25's synthesis), and make redid detailed routing
-onward; a single clean-checkout `make signoff` of bb420a5 or later has not
-been run. `final.def` md5 3d7e30cf5d4d5cba74ffaaafc59cec73, `final.v` md5
+rule. Release 1.3 is therefore not signed off on this layout. Run 24 (commit
+cd73284, the kit's LEF and the wide pins) was `SIGNOFF PASS`, but its pins
+break M5.W.3, and run 25, the same flow with the narrower pins, has 11,949
+gaps at short edges, so run 24 is not a layout to hand off. Run 27 ran in a
+development checkout whose build folder was a copy of run 26's (itself
+seeded with run 25's synthesis), and make redid detailed routing onward. Run
+28, one `make signoff` in a fresh clone of c107aab with an empty build
+folder (1 h 1 min, exit 0), gave the same verdict, figures and `final.def`
+and `final.v` (runs/28-clean-checkout.rst). `final.def` md5
+3d7e30cf5d4d5cba74ffaaafc59cec73, `final.v` md5
 a616af4258ae83c11126327024f50992.
 
 | figure (signoff) | release 1.3, run 27 | run 26 | run 24 | release 1.2 (run 19) |
@@ -102,7 +104,8 @@ pass 2 with DRT-1231, which runs 22 and 23 show the retry mends (E4); run
 `scan_in[12]`, which the scan stage's fix mends (E5); run 24 passed sign-off
 with the faults above; run 25 narrowed the pins and measured the gaps (E6,
 E7); run 26 routed with the end-of-line rules and run 27 with V1 inside
-the pins. Records in runs/20 to runs/27.
+the pins; run 28 rebuilt run 27 from a clean checkout. Records in runs/20
+to runs/28.
 
 What stays open in release 1.3:
 
@@ -129,7 +132,6 @@ What stays open in release 1.3:
   (runs/24, runs/26, runs/27).
 - Setup at SS is +20.8 ps, with the hold cells of a fresh layout, 5.6% of
   the cell area.
-- No clean-checkout `make signoff` of the release commit yet.
 - The chains' order changed with the scan stage (the divider moved into
   chain 12's middle, every `scan_in` buffered), so test patterns of earlier
   releases do not apply.
